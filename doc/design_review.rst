@@ -214,9 +214,10 @@ The cut of one upstream stage, which frames the lookup keys on the received
 beats a cycle early (RTL 0427b7a), changed the pipeline after these reviews.
 It was reviewed on its own, by a reader who had no part in it, from the
 requirements, the specification, the change and the RTL, with four new bench
-cases run on the RTL. The findings below are open: the RTL is frozen, and
-their fixes wait for a layout run. The four cases fail on the current RTL and
-stand together as the listed miss ``review-cases`` (``make review-cases``).
+cases run on the RTL. Findings E1 to E5 are open: the RTL is frozen, and
+their fixes wait for a layout run. E6 was a fault of the specification and
+is fixed there. The four cases fail on the current RTL and stand together as
+the listed miss ``review-cases`` (``make review-cases``).
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +283,18 @@ stand together as the listed miss ``review-cases`` (``make review-cases``).
        did not name the early framer, which took the upstream parse from
        18,430 to 25,281 cells (run bench_01).
      - minor
-     - The size miss names the early framer. The cycle table is to be
-       checked against the RTL.
-     - reading
+     - The size miss names the early framer. Read in ``up_rx``,
+       ``up_parse``, ``up_jam`` and the top level, the RTL frames corrected
+       beat b in 6 + b, on the receive unit's output register, and records
+       SQ fetch reads and counts CQ writes in a second stage in 7 + b. The
+       table's row was wrong and now shows both stages. The gapless case is
+       stated in cycles: the main parse commits a flit in its cycle 9, when
+       beat 0 of the next flit is already at the early parse.
+     - ``make cycle-table``, a probe bound into the RTL in one
+       ``+test=workload`` run at seed 1 (42 flits: early parse 5 + b, main
+       parse 6 + b and 7 + b, commits in 8 and 9, next flit at the early
+       parse in 9, ``htx`` in 13 + b); ``make cycle-table-test`` fails it
+       on 7 + b
 
 The cases that held: a flit found not changeable after its first lookup
 (cancelled in its compare cycle, before a valid bit clears); clean flits,

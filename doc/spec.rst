@@ -291,6 +291,11 @@ cycle -1 is presented on ``htx`` in cycle 13, with the same ``valid`` and
        the input of the jam engine's delay line; in cycle 6 the CRC
        contribution of the corrected bytes gives the corrected or bad
        verdict, and the flit's changeable flag is registered
+   * - 6 + b
+     - main parse of corrected beat b: TLP boundaries over 16 DW with the
+       carry from the previous beat, its CQ writes and the header left open
+       by the previous beat; with beat 3 in cycle 9 the flit's boundary
+       state is committed
    * - 6 to 12
      - command table lookups, one a cycle: read in cycle c, compared and
        decided in c + 1, result registered for cycle c + 2
@@ -298,8 +303,8 @@ cycle -1 is presented on ``htx`` in cycle 13, with the same ``valid`` and
      - flit descriptor at the jam engine (its corrected replay flag in
        cycle 8)
    * - 7 + b
-     - main parse of corrected beat b: TLP boundaries over 16 DW with the
-       carry from the previous beat, SQ fetch reads, CQ write counts
+     - second stage of the main parse: SQ fetch reads of beat b recorded
+       and its CQ writes counted; in cycle 7 the sequence state is updated
    * - 10 + b
      - jam action for beat b; removal, insertion and status muxes
    * - 11 + b
@@ -311,13 +316,14 @@ cycle -1 is presented on ``htx`` in cycle 13, with the same ``valid`` and
 
 Keys are framed twice. Only a clean flit is looked up, and the received
 bytes of a clean flit are its corrected bytes, so the early parse frames the
-received beats a cycle before correction and issues the lookups. The main
-parse frames the corrected beats and alone decides boundaries carried to the
-next flit, SQ fetch records, counts and the sequence state. Both carry the
-TLP boundary from flit to flit. The early parse takes its state at the start
-of a flit from the main parse, except for a flit that follows the previous
-one without a gap, because the main parse commits a flit one cycle too late
-for it. Such a flit then starts from the early parse's own state.
+received beats a cycle ahead of the main parse and issues the lookups. The
+main parse frames the corrected beats and alone decides boundaries carried to
+the next flit, SQ fetch records, counts and the sequence state. Both carry
+the TLP boundary from flit to flit. The early parse takes its state at the
+start of a flit from the main parse, except for a flit that follows the
+previous one without a gap. Beat 0 of such a flit is at the early parse in
+cycle 9 of the flit before, when the main parse is still committing that
+flit, so it starts from the early parse's own state, committed in cycle 8.
 
 The two states can differ only after a corrected flit whose correction moved
 a TLP start or changed a header that crosses the flit end. A flit that the

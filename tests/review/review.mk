@@ -62,3 +62,51 @@ review-cases-control:
 	  echo "$$test: $$result, frozen RTL: $$frozen; with the fix: $$verdict"; \
 	done; \
 	echo "review-cases-control: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# CYCLE TABLE
+# A probe bound into the RTL notes, for the flits of one workload run, the
+# cycle in which each upstream stage of the specification's cycle table holds
+# a beat. The expected file gives the table's cycles for beat 0. A run passes
+# only with exit status 0, BENCH PASS as the last bench line, and one row for
+# each stage equal to the expected file, so a stage that moved, varies or was
+# never seen fails.
+CYCLE_TABLE_DIR ?= build/cycle_table
+CYCLE_TABLE_PROBE := tests/cases/cycle_table/cycle_table_probe.sv
+CYCLE_TABLE_EXPECTED := tests/cases/cycle_table/expected.txt
+CYCLE_TABLE_SEED ?= 1
+
+# cycle_table_sim: run folder
+cycle_table_sim = mkdir -p $(1) && \
+  printf '%s\n' +test=workload $(RTL_FILES) $(REVIEW_MODELS) $(REVIEW_BENCH_FILES) $(CYCLE_TABLE_PROBE) > $(1)/files.f && \
+  $(call sim_run,$(1)/files.f,$(REVIEW_BENCH_TOP),$(CYCLE_TABLE_SEED),$(1)/sim.log)
+
+# cycle_table_verdict: log, expected file; sets ok to 1 for a pass
+cycle_table_verdict = last=$$($(call sim_output,$(1)) | grep -v '^CYCLE_TABLE' | tail -1); \
+  sed -n 's/^CYCLE_TABLE //p' $(1) > $(1).rows; \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && diff $(2) $(1).rows; then ok=1; else ok=0; fi
+
+.PHONY: cycle-table cycle-table-test
+
+cycle-table:
+	$(review_inputs)
+	@rm -rf $(CYCLE_TABLE_DIR)/run
+	@$(call cycle_table_sim,$(CYCLE_TABLE_DIR)/run); status=$$?; \
+	  $(call cycle_table_verdict,$(CYCLE_TABLE_DIR)/run/sim.log,$(CYCLE_TABLE_EXPECTED)); \
+	  grep '^CYCLE_TABLE_FLITS' $(CYCLE_TABLE_DIR)/run/sim.log; \
+	  if [ $$ok -eq 1 ]; then echo "cycle-table: 1 passed, 0 failed"; \
+	  else echo "exit status $$status, last line '$$last'"; echo "cycle-table: 0 passed, 1 failed"; exit 1; fi
+
+# The check must fail on an expected file that puts the main parse of
+# corrected beat b a cycle later, in 7 + b.
+CYCLE_TABLE_LATE := $(CYCLE_TABLE_DIR)/late/expected.txt
+
+cycle-table-test:
+	$(review_inputs)
+	@rm -rf $(CYCLE_TABLE_DIR)/late && mkdir -p $(CYCLE_TABLE_DIR)/late
+	@sed 's/^main_parse_stage_1 6$$/main_parse_stage_1 7/' $(CYCLE_TABLE_EXPECTED) > $(CYCLE_TABLE_LATE)
+	@if cmp -s $(CYCLE_TABLE_EXPECTED) $(CYCLE_TABLE_LATE); then \
+	  echo "the expected file has no main parse row to move"; echo "cycle-table-test: 0 passed, 1 failed"; exit 1; fi
+	@$(call cycle_table_sim,$(CYCLE_TABLE_DIR)/late); status=$$?; \
+	  $(call cycle_table_verdict,$(CYCLE_TABLE_DIR)/late/sim.log,$(CYCLE_TABLE_LATE)); \
+	  if [ $$ok -eq 0 ]; then echo "cycle-table-test: 1 passed, 0 failed"; \
+	  else echo "the moved row was accepted"; echo "cycle-table-test: 0 passed, 1 failed"; exit 1; fi

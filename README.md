@@ -123,11 +123,12 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   `runs/place_01.rst` and `runs/bench_01.rst`.
 - The review of the early key framing (`doc/design_review.rst`, E1 to E6)
   found one serious fault, a corrected byte that leaves up to 17 gapless
-  flits unchangeable, and five minor ones. They are open under the RTL
-  freeze. Four bench cases fail on the frozen RTL (`make review-cases`, the
-  listed miss `review-cases`), and a proposed fix of E2 and E3 passes two of
-  them on a copy of the RTL (`make review-cases-control`); no fix has had a
-  layout run.
+  flits unchangeable, and five minor ones. E1 to E5 are open under the RTL
+  freeze. E6, a wrong row of the upstream cycle table, is corrected in the
+  specification and checked by `make cycle-table`. Four bench cases fail on
+  the frozen RTL (`make review-cases`, the listed miss `review-cases`), and
+  a proposed fix of E2 and E3 passes two of them on a copy of the RTL
+  (`make review-cases-control`); no fix has had a layout run.
 - The whole run signoff_02 gave no verdict line, and the clocks, sdc,
   constrained, exceptions, goals and record checks have no result on
   route_03. The timing audit traces every one of the 3,144 ports before and
