@@ -94,7 +94,8 @@
       "+test=table",
       "+test=straddle",
       "+test=hold",
-      "+test=sets"
+      "+test=sets",
+      "+test=dlp"
     ]
   },
   "spec": "doc/spec.rst",

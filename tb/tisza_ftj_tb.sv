@@ -710,6 +710,8 @@ module tisza_ftj_tb;
       rec.follows_gapless = dn_last_beat3 == cycle - 1;
       rec.complete = dn_current.beats == 4;
       rec.sent = rec.error_kind != 0 ? with_error(rec.data, rec.error_kind, rec.fsn + cycle) : rec.data;
+      if (rec.error_kind == 7)
+        put_byte(rec.sent, rec.error_byte, get_byte(rec.sent, rec.error_byte) ^ rec.error_value);
     end
     hrx_valid = 1;
     hrx_sof = dn_beat == 0;
@@ -2617,6 +2619,111 @@ module tisza_ftj_tb;
     check_live_entries("errors");
   endtask
 
+  // One corrected byte in the DLP of a device or host flit. Each section fails on a block that
+  // takes the payload flag, the FSN or the ACK of a corrected flit from its received bytes. Every
+  // errored flit is followed by a gap, so that the early parse starts the next flit from the main
+  // state.
+  task automatic test_dlp();
+    int numbers[$];
+    int tag;
+    int changed;
+    flit_rec rec;
+    policy[9] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+    fetch_commands(9, 8, numbers);
+    remove_from_pool(numbers);
+
+    // Device flit whose error clears PAYLOAD
+    up_pad_to(0);
+    void'(up_cq_write(numbers[0]));
+    rec = up_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h01;
+    up_queue.push_back(item(rec));
+    wait_idle(20);
+    void'(up_cq_write(numbers[1]));
+    up_send(1, 0, 0, 1);
+    wait_idle(80);
+
+    // Device flit whose error turns its odd FSN into the FSN before it
+    if (up_next_fsn % 2 == 0)
+      up_send(1);
+    wait_idle(20);
+    void'(up_cq_write(numbers[2]));
+    rec = up_take_flit(7);
+    rec.error_byte = 237;                 // FSN bits 7:0
+    rec.error_value = 8'h01;
+    up_queue.push_back(item(rec));
+    wait_idle(20);
+    void'(up_cq_write(numbers[3]));
+    up_send(1, 0, 0, 1);
+    wait_idle(80);
+
+    // Host flit whose error clears PAYLOAD, carrying the SQ entries of a fetch
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    tag = up_fetch(9, 2);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(FETCH_BOUND + 8);
+    dn_fetch_completion(tag);
+    rec = dn_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h01;
+    dn_queue.push_back(item(rec));
+    wait_idle(INSERT_BOUND + 8);
+    foreach (fetches_by_tag[tag].commands[i])
+      void'(up_cq_write(fetches_by_tag[tag].commands[i]));
+    remove_from_pool(fetches_by_tag[tag].commands);
+    up_send(1);
+    wait_idle(80);
+
+    // Host flit whose error turns its odd FSN into the FSN before it, carrying the SQ entries of
+    // a fetch
+    tag = up_fetch(9, 2);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(FETCH_BOUND + 8);
+    if (dn_next_fsn % 2 == 0)
+      dn_send(1);
+    dn_fetch_completion(tag);
+    rec = dn_take_flit(7);
+    rec.error_byte = 237;
+    rec.error_value = 8'h01;
+    dn_queue.push_back(item(rec));
+    wait_idle(INSERT_BOUND + 8);
+    foreach (fetches_by_tag[tag].commands[i])
+      void'(up_cq_write(fetches_by_tag[tag].commands[i]));
+    remove_from_pool(fetches_by_tag[tag].commands);
+    up_send(1);
+    wait_idle(80);
+
+    // Host flit whose error raises its even ACK to a changed flit
+    if (up_next_fsn % 2 == 0)
+      up_send(1);
+    wait_idle(ACK_SETTLE);
+    host_ack_ceiling = host_last_accepted;
+    up_pad_to(0);
+    void'(up_cq_write(numbers[4]));
+    up_send(1);
+    changed = (up_next_fsn + 1023) % 1024;
+    wait_idle(20);
+    rec = dn_take_flit(7);
+    rec.error_byte = 239;                 // ACK FSN bits 7:0
+    rec.error_value = 8'h01;
+    dn_queue.push_back(item(rec));
+    wait_idle(ACK_SETTLE);
+    device_replay(changed, 1);
+    wait_idle(20);
+    host_ack_ceiling = -1;
+    host_ack_dirty = 1;
+    up_send(1);
+    wait_idle(ACK_SETTLE);
+    check_counters("dlp");
+    check_live_entries("dlp");
+  endtask
+
   function automatic flit_rec dn_replay_copy(int fsn);
     flit_rec copy = new_rec();
     copy.original = dn_sent[fsn];
@@ -3214,6 +3321,7 @@ module tisza_ftj_tb;
       "straddle": test_straddle();
       "hold": test_hold();
       "sets": test_sets();
+      "dlp": test_dlp();
       "review_desync": test_review_desync();
       "review_dlp": test_review_dlp();
       "review_tail": test_review_tail();
