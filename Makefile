@@ -51,6 +51,7 @@ include model/model.mk
 include tests/four_state/four_state.mk
 include tests/netlist/netlist.mk
 include tests/review/review.mk
+include tests/bench/bench.mk
 include flow/views.mk
 
 .PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test \
