@@ -2656,6 +2656,9 @@ module tisza_ftj_tb;
     rec.error_value = 8'h01;
     up_queue.push_back(item(rec));
     wait_idle(20);
+    if (fsn_of(rec.sent) != (rec.fsn + 1023) % 1024)
+      fail($sformatf("dlp: the error turns device FSN %0d into %0d, not the FSN before it", rec.fsn,
+                     fsn_of(rec.sent)));
     void'(up_cq_write(numbers[3]));
     up_send(1, 0, 0, 1);
     wait_idle(80);
@@ -2693,6 +2696,9 @@ module tisza_ftj_tb;
     rec.error_value = 8'h01;
     dn_queue.push_back(item(rec));
     wait_idle(INSERT_BOUND + 8);
+    if (fsn_of(rec.sent) != (rec.fsn + 1023) % 1024)
+      fail($sformatf("dlp: the error turns host FSN %0d into %0d, not the FSN before it", rec.fsn,
+                     fsn_of(rec.sent)));
     foreach (fetches_by_tag[tag].commands[i])
       void'(up_cq_write(fetches_by_tag[tag].commands[i]));
     remove_from_pool(fetches_by_tag[tag].commands);
@@ -2714,6 +2720,10 @@ module tisza_ftj_tb;
     rec.error_value = 8'h01;
     dn_queue.push_back(item(rec));
     wait_idle(ACK_SETTLE);
+    if (!rec.data[8*DLP_BYTE + FLAG_ACK_VALID] || ackn_of(rec.data) != (changed + 1023) % 1024
+        || ackn_of(rec.sent) != changed)
+      fail($sformatf("dlp: the error turns held ACK %0d into %0d, not changed flit %0d",
+                     ackn_of(rec.data), ackn_of(rec.sent), changed));
     device_replay(changed, 1);
     wait_idle(20);
     host_ack_ceiling = -1;
