@@ -430,7 +430,7 @@ module tisza_ftj_tb;
   endfunction
 
   // Host flits are sealed when beat 0 leaves, so that they carry the current acknowledgement.
-  function automatic flit_rec dn_take_flit(int error_kind = 0);
+  function automatic flit_rec dn_take_flit(int error_kind = 0, bit force_unaligned = 0);
     flit_rec rec = new_rec();
     bit aligned = 1;
     for (int i = 0; i < dw_count; i++) begin
@@ -449,6 +449,8 @@ module tisza_ftj_tb;
       void'(dn_stream_doorbell.pop_front());
       void'(dn_stream_start.pop_front());
     end
+    if (force_unaligned)
+      aligned = 0;
     rec.fsn = dn_next_fsn;
     rec.payload = 1;
     dn_next_fsn = (dn_next_fsn + 1) % 1024;
@@ -2620,14 +2622,15 @@ module tisza_ftj_tb;
   endtask
 
   // One corrected byte in the DLP of a device or host flit. Each section fails on a block that
-  // takes the payload flag, the FSN or the ACK of a corrected flit from its received bytes. Every
-  // errored flit is followed by a gap, so that the early parse starts the next flit from the main
-  // state.
+  // takes the payload flag, the ALIGNED flag, the FSN, the ACK_VALID flag or the ACK of a corrected
+  // flit from its received bytes. Every errored flit is followed by a gap, so that the early parse
+  // starts the next flit from the main state.
   task automatic test_dlp();
     int numbers[$];
     int tag;
     int changed;
     flit_rec rec;
+    flit_rec bad;
     policy[9] = POLICY_CORRUPT;
     status_value = 15'h0F0;
     configure(1);
@@ -2662,6 +2665,37 @@ module tisza_ftj_tb;
     void'(up_cq_write(numbers[3]));
     up_send(1, 0, 0, 1);
     wait_idle(80);
+
+    // Device flit after a bad one, whose error clears ALIGNED, then an in-order flit that is not
+    // aligned. Only an aligned flit puts the block back in step after the bad one, so the flit
+    // that follows is changed only when the aligned flit was taken.
+    bad = up_take_flit(2);
+    up_queue.push_back(item(bad));
+    rec = up_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h02;
+    up_queue.push_back(item(rec, 2));
+    void'(up_cq_write(numbers[5]));
+    up_send(1, 2, 0, 1);
+    wait_idle(80);
+    if (verdict_of(bad.sent) != VERDICT_BAD || !is_aligned(rec.data) || is_aligned(rec.sent))
+      fail($sformatf("dlp: device flit %0d does not follow a bad flit with ALIGNED cleared by the error",
+                     rec.fsn));
+
+    // Device flit after a bad one, whose error sets ALIGNED, then an in-order flit that is not
+    // aligned
+    bad = up_take_flit(2);
+    up_queue.push_back(item(bad));
+    rec = up_take_flit(7, 1);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h02;
+    up_queue.push_back(item(rec, 2));
+    void'(up_cq_write(numbers[6]));
+    up_send(1, 2, 0, 1);
+    wait_idle(80);
+    if (verdict_of(bad.sent) != VERDICT_BAD || is_aligned(rec.data) || !is_aligned(rec.sent))
+      fail($sformatf("dlp: device flit %0d does not follow a bad flit with ALIGNED set by the error",
+                     rec.fsn));
 
     // Host flit whose error clears PAYLOAD, carrying the SQ entries of a fetch
     while (dn_stream.size() > 0)
@@ -2705,6 +2739,50 @@ module tisza_ftj_tb;
     up_send(1);
     wait_idle(80);
 
+    // Host flit after a bad one, whose error clears ALIGNED, carrying the SQ entries of a fetch
+    tag = up_fetch(9, 2);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(FETCH_BOUND + 8);
+    bad = dn_take_flit(2);
+    dn_queue.push_back(item(bad));
+    dn_fetch_completion(tag);
+    rec = dn_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h02;
+    dn_queue.push_back(item(rec, 2));
+    wait_idle(INSERT_BOUND + 8);
+    if (verdict_of(bad.sent) != VERDICT_BAD || !is_aligned(rec.data) || is_aligned(rec.sent))
+      fail($sformatf("dlp: host flit %0d does not follow a bad flit with ALIGNED cleared by the error",
+                     rec.fsn));
+    foreach (fetches_by_tag[tag].commands[i])
+      void'(up_cq_write(fetches_by_tag[tag].commands[i]));
+    remove_from_pool(fetches_by_tag[tag].commands);
+    up_send(1);
+    wait_idle(80);
+
+    // Host flit after a bad one, whose error sets ALIGNED, carrying the SQ entries of a fetch
+    tag = up_fetch(9, 2);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(FETCH_BOUND + 8);
+    bad = dn_take_flit(2);
+    dn_queue.push_back(item(bad));
+    dn_fetch_completion(tag);
+    rec = dn_take_flit(7, 1);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h02;
+    dn_queue.push_back(item(rec, 2));
+    wait_idle(INSERT_BOUND + 8);
+    if (verdict_of(bad.sent) != VERDICT_BAD || is_aligned(rec.data) || !is_aligned(rec.sent))
+      fail($sformatf("dlp: host flit %0d does not follow a bad flit with ALIGNED set by the error",
+                     rec.fsn));
+    foreach (fetches_by_tag[tag].commands[i])
+      void'(up_cq_write(fetches_by_tag[tag].commands[i]));
+    remove_from_pool(fetches_by_tag[tag].commands);
+    up_send(1);
+    wait_idle(80);
+
     // Host flit whose error raises its even ACK to a changed flit
     if (up_next_fsn % 2 == 0)
       up_send(1);
@@ -2727,6 +2805,47 @@ module tisza_ftj_tb;
     device_replay(changed, 1);
     wait_idle(20);
     host_ack_ceiling = -1;
+    host_ack_dirty = 1;
+    up_send(1);
+    wait_idle(ACK_SETTLE);
+
+    // Host flit whose error sets ACK_VALID over a changed flit, then a clean replay of that flit.
+    // With ACKs turned off the host flit carries the changed FSN in ACKN and ACK_VALID clear.
+    host_ack_ceiling = host_last_accepted;
+    up_pad_to(0);
+    void'(up_cq_write(numbers[7]));
+    up_send(1);
+    changed = (up_next_fsn + 1023) % 1024;
+    wait_idle(20);
+    host_ack_enable = 0;
+    host_ack_ceiling = -1;
+    rec = dn_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h04;
+    dn_queue.push_back(item(rec));
+    wait_idle(ACK_SETTLE);
+    if (rec.data[8*DLP_BYTE + FLAG_ACK_VALID] || !rec.sent[8*DLP_BYTE + FLAG_ACK_VALID]
+        || ackn_of(rec.data) != changed)
+      fail($sformatf("dlp: host flit %0d does not carry ACK %0d with ACK_VALID set by the error",
+                     rec.fsn, changed));
+    device_replay(changed, 1);
+    wait_idle(20);
+
+    // Host flit whose error clears ACK_VALID over the same flit. No ACK follows until the live
+    // entries are read, because a later ACK would free the entry on any block.
+    host_ack_enable = 1;
+    rec = dn_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h04;
+    dn_queue.push_back(item(rec));
+    wait_idle(20);
+    host_ack_enable = 0;
+    if (!rec.data[8*DLP_BYTE + FLAG_ACK_VALID] || rec.sent[8*DLP_BYTE + FLAG_ACK_VALID]
+        || ackn_of(rec.data) != changed)
+      fail($sformatf("dlp: host flit %0d does not carry ACK %0d with ACK_VALID cleared by the error",
+                     rec.fsn, changed));
+    check_live_entries("dlp ACK_VALID");
+    host_ack_enable = 1;
     host_ack_dirty = 1;
     up_send(1);
     wait_idle(ACK_SETTLE);
