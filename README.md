@@ -35,7 +35,7 @@ Open). Each row below names the run that gave its figure (records in
 | completions matched per flit | 4 | 4.00 | bench `+test=workload` |
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
-| bench runs | all pass | 10 of 10 | bench_03 (8 of 8 of the earlier bench in signoff_02) |
+| bench runs | all pass | 10 of 10 | bench_04 (8 of 8 of the earlier bench in signoff_02) |
 | RTL coverage, lines and branches | 90% | 99.68%, 99.42% | bench_02, signoff_02 coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | bench_02 |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 158,120 logic cells at synthesis, hold depth 32: **missed** | signoff_02 size check |
@@ -83,7 +83,8 @@ each mode). A step that fails but stands in `signoff/pending` under its own
 name is counted as a listed miss. Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make picture`, `make model` (protocol models,
 outside CI), `make bench-dlp-control` (the run `dlp` must pass on the frozen
-RTL and fail on a copy that reads the received DLP bytes, outside CI).
+RTL and fail on each copy that reads the received DLP bytes, or only their
+ALIGNED or ACK_VALID flag, outside CI).
 
 The project needs the machine's `signoff` command (sign-off checks), the
 ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Verilator, OpenROAD, KLayout's
@@ -96,7 +97,7 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 The RTL is frozen at commit 0427b7a, the last commit that changed `rtl/`.
 Every run of the layout, the whole sign-off runs and the netlist simulations
 were made on it. The bench has changed since (new runs and sharper checks,
-`runs/bench_02.rst` and `runs/bench_03.rst`). An RTL change from here on needs a
+`runs/bench_02.rst` to `runs/bench_04.rst`). An RTL change from here on needs a
 reason from a report, a review finding or a failing test, written in its
 commit message.
 
@@ -159,9 +160,13 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
 - The bench stops checking the straddle and match counters of a crossing CQ
-  write whose next flit is not changeable. Its run `dlp` does not catch a
-  block that takes only the ALIGNED or the ACK_VALID flag of a corrected
-  flit from the received bytes (`runs/bench_03.rst`).
+  write whose next flit is not changeable. Its run `dlp` catches a block
+  that takes the PAYLOAD or ALIGNED flag or the FSN of a corrected flit in
+  either direction, or its ACK_VALID flag or ACK downstream, from the
+  received bytes. It flips only bit 0 of the FSN and of ACKN, so a block
+  that takes only their high bits from the received bytes is not caught, and
+  it checks a corrected ACK_VALID flag against a corrupted entry only
+  (`runs/bench_04.rst`).
 - Questions on the specification that the bench leaves open: trace reset
   timing after assertion, lookup of a crossing CQ write when the next flit is
   not changeable, a per-beat limit on SQ fetches, the insertion order of
