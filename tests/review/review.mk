@@ -39,27 +39,46 @@ review-cases:
 	done; \
 	echo "review-cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The check must tell a mended block from the frozen one: on a copy of the RTL
-# with the fix of the crossing lookup and the tail compare, review_dlp and
-# review_tail must pass, and on the frozen RTL they must fail.
+# The check must tell a mended block from the frozen one. Each fix is
+# applied to a copy of the RTL of its own, and both fixes to a third copy,
+# which must come out the same in either order. With the fix of the crossing
+# lookup and the tail compare, review_dlp and review_tail must pass, with the
+# fix of the early framing state review_desync, and with both all three,
+# while each case fails on the frozen RTL.
 REVIEW_FIX := tests/cases/review/early_framing_fix.patch
-REVIEW_FIX_TESTS := review_dlp review_tail
+REVIEW_STATE_FIX := tests/cases/review/early_framing_e1_fix.patch
 REVIEW_MENDED := $(REVIEW_DIR)/mended
+REVIEW_CONTROL_TESTS := review_desync review_dlp review_tail
+REVIEW_CONTROL := early_framing_fix:review_dlp early_framing_fix:review_tail early_framing_e1_fix:review_desync \
+  both:review_desync both:review_dlp both:review_tail
+
+# review_mend: folder, patches in the order given
+review_mend = mkdir -p $(1) && cp --parents $(RTL_FILES) $(REVIEW_MODELS) $(1)/ && \
+  for fix in $(2); do patch -p1 --batch --silent --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$fix || exit 1; done
 
 review-cases-control:
 	$(review_inputs)
-	@rm -rf $(REVIEW_MENDED) && mkdir -p $(REVIEW_MENDED)/source
-	@cp --parents $(RTL_FILES) $(REVIEW_MODELS) $(REVIEW_MENDED)/source/
-	@patch -p1 --batch --silent -d $(REVIEW_MENDED)/source -i $(CURDIR)/$(REVIEW_FIX) || { \
-	  echo "the fix does not apply to the RTL"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
-	@passed=0; failed=0; for test in $(REVIEW_FIX_TESTS); do \
+	@rm -rf $(REVIEW_MENDED)
+	@($(call review_mend,$(REVIEW_MENDED)/early_framing_fix/source,$(REVIEW_FIX))) \
+	  && ($(call review_mend,$(REVIEW_MENDED)/early_framing_e1_fix/source,$(REVIEW_STATE_FIX))) \
+	  && ($(call review_mend,$(REVIEW_MENDED)/both/source,$(REVIEW_FIX) $(REVIEW_STATE_FIX))) \
+	  && ($(call review_mend,$(REVIEW_MENDED)/reversed/source,$(REVIEW_STATE_FIX) $(REVIEW_FIX))) || { \
+	  echo "the fixes do not apply to the RTL"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
+	@diff -r -q $(REVIEW_MENDED)/both/source $(REVIEW_MENDED)/reversed/source || { \
+	  echo "the two fixes give other files in the other order"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
+	@for test in $(REVIEW_CONTROL_TESTS); do \
 	  $(call review_sim,,$(REVIEW_MENDED)/frozen/$$test,$$test); status=$$?; \
-	  $(call review_verdict,$(REVIEW_MENDED)/frozen/$$test/sim.log); frozen_ok=$$ok; frozen="$$verdict"; \
-	  $(call review_sim,$(REVIEW_MENDED)/source/,$(REVIEW_MENDED)/fixed/$$test,$$test); status=$$?; \
-	  $(call review_verdict,$(REVIEW_MENDED)/fixed/$$test/sim.log); \
+	  $(call review_verdict,$(REVIEW_MENDED)/frozen/$$test/sim.log); \
+	  echo "$$ok $$verdict" > $(REVIEW_MENDED)/frozen/$$test/verdict; \
+	done
+	@passed=0; failed=0; for pair in $(REVIEW_CONTROL); do \
+	  copy=$${pair%%:*}; test=$${pair#*:}; \
+	  read frozen_ok frozen < $(REVIEW_MENDED)/frozen/$$test/verdict; \
+	  $(call review_sim,$(REVIEW_MENDED)/$$copy/source/,$(REVIEW_MENDED)/$$copy/$$test,$$test); status=$$?; \
+	  $(call review_verdict,$(REVIEW_MENDED)/$$copy/$$test/sim.log); \
 	  if [ $$frozen_ok -eq 0 ] && [ $$ok -eq 1 ]; then passed=$$((passed + 1)); result=pass; \
 	  else failed=$$((failed + 1)); result=fail; fi; \
-	  echo "$$test: $$result, frozen RTL: $$frozen; with the fix: $$verdict"; \
+	  echo "$$test, $$copy: $$result, frozen RTL: $$frozen; mended: $$verdict"; \
 	done; \
 	echo "review-cases-control: $$passed passed, $$failed failed"; test $$failed -eq 0
 
