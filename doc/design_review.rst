@@ -237,12 +237,22 @@ the listed miss ``review-cases`` (``make review-cases``).
        such flits lose their changes, but gives no bound, and the bench
        does not model the rule.
      - serious
-     - Proposed: issue the lookups of a flit that the early parse did not
-       start from the main state from the main parse a cycle later, and
-       skip insertion into it. Keys in 6 + b still meet the 10 + b
-       deadline, except the fourth of four writes packed in beats 0 and 1.
-       The specification then bounds the loss, and the bench models it.
-     - ``review_desync``
+     - Proposed, not in the RTL and without a layout run: a flit that the
+       early parse did not start from the committed state stays
+       changeable. The main parse issues its lookups a cycle later than
+       the early parse would, and the flit takes no insertions. While the
+       main parse issues, new early lookups wait, so beat 0 of the next
+       flit is looked up a cycle late as well. These lookups have one
+       cycle less to meet the 8 + b deadline. Of the packings of the
+       throughput goal, only the fourth of four CQ writes in beats 0 and 1
+       then passes unjammed, counted as ``OVER_FOUR``. Such flits follow until the
+       two states agree again or an idle cycle comes, 17 in this case.
+       Synthesis of a patched copy adds 63 registers and meets the clock
+       by its estimate (run e1_fix_01). The bench does not model the
+       slower lookups or the skipped insertions.
+     - ``review_desync`` on a patched copy, alone and with the fix of E2
+       and E3 (``make review-cases-control``), with the nine listed runs
+       unchanged at seed 1
    * - E2
      - A clean flit ends with a CQ write that crosses into the next flit.
        That flit has no payload, but a corrected error sets its received
@@ -305,6 +315,7 @@ cut short, bad, without payload or out of sequence; flit identifiers and the
 sequence state in time for the next flit; a hit and an insert in one cycle,
 with a full set; deadline drops, counted once; a reset in the middle of a
 flit; a rate switch at either rate; the upstream latency of exactly 14
-registers; the lookup deadlines; and the insertion cycles of the slots. No
-fix was built into the RTL or timed, and the cases ran with one seed on the
-RTL only.
+registers; the lookup deadlines; and the insertion cycles of the slots. The
+review's cases ran with one seed on the frozen RTL. No fix is in the RTL or
+has had a layout run. The fixes of E1 and of E2 and E3 were run on copies
+of the RTL, and the fix of E1 was synthesized there (run e1_fix_01).

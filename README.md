@@ -126,9 +126,11 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   flits unchangeable, and five minor ones. E1 to E5 are open under the RTL
   freeze. E6, a wrong row of the upstream cycle table, is corrected in the
   specification and checked by `make cycle-table`. Four bench cases fail on
-  the frozen RTL (`make review-cases`, the listed miss `review-cases`), and
-  a proposed fix of E2 and E3 passes two of them on a copy of the RTL
-  (`make review-cases-control`); no fix has had a layout run.
+  the frozen RTL (`make review-cases`, the listed miss `review-cases`). On
+  copies of the RTL, a proposed fix of E1 passes `review_desync` and a
+  proposed fix of E2 and E3 passes `review_dlp` and `review_tail`, alone and
+  together (`make review-cases-control`, run `runs/e1_fix_01.rst`); no fix
+  has had a layout run.
 - The whole run signoff_02 gave no verdict line, and the clocks, sdc,
   constrained, exceptions, goals and record checks have no result on
   route_03. The timing audit traces every one of the 3,144 ports before and
