@@ -19,7 +19,7 @@ positions of a single correctable error (kind 1) lie in the DLP bytes.
 Fix
 ---
 
-The new listed run ``+test=dlp`` (bench of commit f8fac90) puts one
+The new listed run ``+test=dlp`` (bench of commit 088f17d) puts one
 correctable error in the DLP of five flits, each followed by a gap:
 
 - a device flit whose error clears PAYLOAD, then an in-order flit that is
@@ -69,7 +69,7 @@ Results
 -------
 
 ============================== ================= =================
-figure                         bench of 253f6c0  bench of f8fac90
+figure                         bench of 253f6c0  bench of 088f17d
 ============================== ================= =================
 listed runs                    9                 10
 runs passing on RTL 0427b7a    9 of 9            10 of 10

@@ -11,6 +11,6 @@ route_03,0427b7a,GDS,54.6,0.0,9.6,0 (387 edges over the adjusted capacity),0,302
 bench_02,0427b7a,RTL bench,,,,,,,,bench of 253f6c0: 9 of 9 runs pass; mutants 29 of 30 and 19 of 20 in control logic; coverage 99.68% lines and 99.42% branches (see bench_02.rst)
 signoff_02,0427b7a,whole sign-off run (make signoff) on route_03,,,,,,,,21 checks PASS and 3 N/A; size OPEN (listed); clocks sdc constrained exceptions routing goals record not reported when the run was stopped after 3 h 43 min (timing audit of func64 SS running); own checks all pass (see signoff_02.rst)
 signoff_02_routing,0427b7a,routing check alone (--only routing) on route_03,,,,,0,,,6 of 6 items: 0 of 196569 signal nets open; 0 shorts; 0 rule violations; 1.81 m of signal wire (see signoff_02.rst)
-bench_03,0427b7a,RTL bench,,,,,,,,bench of f8fac90: 10 of 10 runs pass (bench check alone); the new run dlp fails on a copy that reads the received DLP bytes (see bench_03.rst)
+bench_03,0427b7a,RTL bench,,,,,,,,bench of 088f17d: 10 of 10 runs pass (bench check alone); the new run dlp fails on a copy that reads the received DLP bytes (see bench_03.rst)
 bench_04,0427b7a,RTL bench,,,,,,,,bench of f8dfcfb: 10 of 10 runs pass (bench check alone); dlp also fails on copies that read only the received ALIGNED or ACK_VALID flag (see bench_04.rst)
 e1_fix_01,0427b7a with the proposed fix of E1,synthesis of a patched copy,,,,,,25518.7,159009,not in the RTL; area and cells at synthesis; the estimate meets 1 GHz with 28 ps (frozen RTL 25 ps) and 63 registers are added; review_desync and the nine listed runs pass on the copy at seed 1 (see e1_fix_01.rst)
