@@ -62,7 +62,10 @@ Open). Each row below names the run that gave its figure (records in
 `make test` is the test command and what CI runs (`.ci/run`): the sign-off
 command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
-key framing (a listed miss) with their control, then synthesis and placement
+key framing (a listed miss) with their control, the check of the upstream
+cycle table against the RTL, the DLP control of the testbench (the run `dlp`
+must pass on the frozen RTL and fail on each copy that reads the received
+DLP bytes, or only their ALIGNED or ACK_VALID flag), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
@@ -75,16 +78,15 @@ synthesis, floorplan, placement, clock trees, repair in every mode and
 corner, routing, fill, extraction and the GDS merge), runs the whole sign-off
 command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
-with their control, the feed point check, the scan shift through every
+with their control, the cycle table check, the DLP control of the
+testbench, the feed point check, the scan shift through every
 chain and the rate switch on the final netlist, clock insertion and skew, utilization
 and the SLVT share, and the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF for both rates, netlist, SPEF, GDS and the SDC of
 each mode). A step that fails but stands in `signoff/pending` under its own
 name is counted as a listed miss. Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make picture`, `make model` (protocol models,
-outside CI), `make bench-dlp-control` (the run `dlp` must pass on the frozen
-RTL and fail on each copy that reads the received DLP bytes, or only their
-ALIGNED or ACK_VALID flag, outside CI).
+outside CI).
 
 The project needs the machine's `signoff` command (sign-off checks), the
 ASAP7 kit under `$FLOW_HOME/platforms/asap7`, Verilator, OpenROAD, KLayout's
