@@ -309,6 +309,7 @@ module tisza_ftj #(
   logic [1:0]   beat_slot_free;
   logic         flit_valid;
   logic         flit_changeable;
+  logic         flit_fillable;
   logic         flit_replay_clean;
   logic         flit_replay_corrected;
   logic [9:0]   flit_fsn;
@@ -356,6 +357,7 @@ module tisza_ftj #(
     .beat_slot_free        (beat_slot_free),
     .flit_valid            (flit_valid),
     .flit_changeable       (flit_changeable),
+    .flit_fillable         (flit_fillable),
     .flit_replay_clean     (flit_replay_clean),
     .flit_replay_corrected (flit_replay_corrected),
     .flit_fsn              (flit_fsn),
@@ -455,6 +457,7 @@ module tisza_ftj #(
     .beat_slot_free         (beat_slot_free),
     .flit_valid             (flit_valid),
     .flit_changeable        (flit_changeable),
+    .flit_fillable          (flit_fillable),
     .flit_replay_clean      (flit_replay_clean),
     .flit_replay_corrected  (flit_replay_corrected),
     .flit_fsn               (flit_fsn),

@@ -16,6 +16,7 @@ module up_jam #(
   // FLIT DESCRIPTOR
   input  logic         flit_valid,
   input  logic         flit_changeable,
+  input  logic         flit_fillable,           // may take insertions
   input  logic         flit_replay_clean,
   input  logic         flit_replay_corrected,   // the cycle after flit_valid
   input  logic [9:0]   flit_fsn,
@@ -477,7 +478,7 @@ module up_jam #(
       candidate_slot[n] = 3'(n);
     end
     if (start) begin
-      fill_active = flit_changeable;
+      fill_active = flit_changeable && flit_fillable;
       candidate_free = {beat_slot_free, beat0_slots};
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -1027,7 +1028,7 @@ module up_jam #(
         end
 
         if ((start && start_ctx == 1'(c)) || (fill_active && fill_ctx == 1'(c))) begin
-          ctx_fill_open[c] <= !fill_passed;
+          ctx_fill_open[c] <= fill_active && !fill_passed;
         end
 
         // items made this cycle, and the item read now

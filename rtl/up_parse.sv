@@ -38,6 +38,7 @@ module up_parse (
   // FLIT DESCRIPTOR
   output logic         flit_valid,
   output logic         flit_changeable,
+  output logic         flit_fillable,
   output logic         flit_replay_clean,
   output logic         flit_replay_corrected,
   output logic [9:0]   flit_fsn,
@@ -86,6 +87,7 @@ module up_parse (
 
   typedef struct packed {
     logic        valid;
+    logic        main;          // framed by the main parse
     logic [1:0]  slack;         // further cycles it may wait
     logic [21:0] key;
     logic [7:0]  tag;
@@ -129,6 +131,8 @@ module up_parse (
   logic [3:0]  flit_ok;
   logic [3:0]  flit_starting;
   logic [3:0]  flit_refused;
+  logic [3:0]  flit_trusted;            // started by the early parse from the committed state
+  logic [3:0]  flit_distrusted;         // early lookups refused
 
   // The verdict of the flit starting in the early stage is that of the flit
   // four before it until the next edge, so it is not used.
@@ -137,6 +141,9 @@ module up_parse (
 
   // LOOKUP QUEUE
   lookup_t     pending [3];
+  lookup_t     main_offer [3];
+  lookup_t     main_wait;
+  logic        main_active;             // the main parse issues this beat's lookups
 
   // ---------------------------------------------------------------------------
   // STAGE 0: RECEIVED BEAT FROM THE FLIT BUFFER
@@ -265,7 +272,7 @@ module up_parse (
   assign early_c0_same = !early_sof;
   assign early_c0_lookup = early_c0_cq && early_open_in.changeable && (early_open_in.cq_before < 3'd4)
                         && !flit_refused[early_open_in.flit]
-                        && (early_c0_same || (early_changeable_now && early_in_order && early_beat3_changeable_q));
+                        && (early_c0_same || (early_fresh && early_changeable_now && early_in_order && early_beat3_changeable_q));
   assign early_first_index = (early_sof ? 3'd0 : early_count_q) + {2'b0, early_c0_cq && early_c0_same};
 
   always_comb begin
@@ -326,47 +333,78 @@ module up_parse (
   // Each request is issued one a cycle in DW order. One that has run out of
   // slack has missed its beat at the muxes, so it is dropped and counted once
   // its flit is known to be changeable. Requests of a refused flit go at once.
-  lookup_t    offer [6];
+  lookup_t    offer [6];            // pending, then early
   lookup_t    issue;
   lookup_t    pending_next [3];
-  logic [1:0] drops [4];            // by flit identifier
+  lookup_t    main_wait_next;
+  logic [1:0] drops [2][4];         // by parse (early, main) and flit identifier
 
   always_comb begin
     offer[0] = pending[0];
     offer[1] = pending[1];
     offer[2] = pending[2];
-    offer[3] = '{valid: early_c0_lookup, slack: early_c0_same ? 2'd1 : 2'd2, key: early_c0_key,
+    offer[3] = '{valid: early_c0_lookup, main: 1'b0, slack: early_c0_same ? 2'd1 : 2'd2, key: early_c0_key,
                  tag: {early_open_in.flit, early_open_in.offset}, gate: early_id};
-    offer[4] = '{valid: early_c1_lookup, slack: 2'd2, key: early_c1_key,
+    offer[4] = '{valid: early_c1_lookup, main: 1'b0, slack: 2'd2, key: early_c1_key,
                  tag: {early_id, early_index, early_c1_position}, gate: early_id};
-    offer[5] = '{valid: early_c2_lookup, slack: 2'd2, key: early_key_here[8],
+    offer[5] = '{valid: early_c2_lookup, main: 1'b0, slack: 2'd2, key: early_key_here[8],
                  tag: {early_id, early_index, 4'd8}, gate: early_id};
     for (int i = 0; i < 6; i++) begin
-      if (flit_refused[offer[i].gate]) begin
+      if (flit_refused[offer[i].gate] || flit_distrusted[offer[i].gate]) begin
         offer[i].valid = 1'b0;
       end
     end
   end
 
+  // The main parse's requests come between the pending ones and the new
+  // early ones. They wait at most a cycle, in a register of their own ahead
+  // of the queue. While the main parse issues, no new early request is
+  // issued, even in a cycle in which the main parse has none, so that the
+  // main framer does not add to the queue's compaction.
   always_comb begin
-    int kept;
+    logic pending_any;
     logic issued;
+    int kept;
+    pending_any = offer[0].valid || offer[1].valid || offer[2].valid;
     issue = '0;
-    issued = 1'b0;
-    kept = 0;
+    main_wait_next = '0;
     for (int g = 0; g < 4; g++) begin
-      drops[g] = 2'd0;
+      drops[0][g] = 2'd0;
+      drops[1][g] = 2'd0;
     end
     for (int n = 0; n < 3; n++) begin
       pending_next[n] = '0;
     end
+
+    // Main parse
+    issued = main_wait.valid || pending_any;
+    if (main_wait.valid) begin
+      issue = main_wait;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (main_offer[i].valid) begin
+        if (!issued) begin
+          issue = main_offer[i];
+          issued = 1'b1;
+        end else if ((main_offer[i].slack == 2'd0) || main_wait_next.valid) begin
+          drops[1][main_offer[i].gate] = drops[1][main_offer[i].gate] + 2'd1;
+        end else begin
+          main_wait_next = main_offer[i];
+          main_wait_next.slack = 2'd0;
+        end
+      end
+    end
+
+    // Pending queue and early parse
+    issued = main_wait.valid || (!pending_any && main_active);
+    kept = 0;
     for (int i = 0; i < 6; i++) begin
       if (offer[i].valid) begin
         if (!issued) begin
           issue = offer[i];
           issued = 1'b1;
         end else if ((offer[i].slack == 2'd0) || (kept == 3)) begin
-          drops[offer[i].gate] = drops[offer[i].gate] + 2'd1;
+          drops[0][offer[i].gate] = drops[0][offer[i].gate] + 2'd1;
         end else begin
           pending_next[kept] = offer[i];
           pending_next[kept].slack = offer[i].slack - 2'd1;
@@ -421,15 +459,19 @@ module up_parse (
   // Lookup register
   logic [1:0] lookup_gate;
   logic [1:0] match_gate;
+  logic       lookup_main;
+  logic       match_main;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
+      main_wait.valid <= 1'b0;
       for (int n = 0; n < 3; n++) begin
         pending[n].valid <= 1'b0;
       end
     end else begin
       lookup_valid <= issue.valid;
+      main_wait.valid <= main_wait_next.valid;
       for (int n = 0; n < 3; n++) begin
         pending[n] <= pending_next[n];
       end
@@ -441,11 +483,19 @@ module up_parse (
     lookup_tag <= issue.tag;
     lookup_gate <= issue.gate;
     match_gate <= lookup_gate;
+    lookup_main <= issue.main;
+    match_main <= lookup_main;
+    main_wait.main <= main_wait_next.main;
+    main_wait.slack <= main_wait_next.slack;
+    main_wait.key <= main_wait_next.key;
+    main_wait.tag <= main_wait_next.tag;
+    main_wait.gate <= main_wait_next.gate;
   end
 
   // The earliest lookup of a flit is read in its cycle 6 and compared in
   // cycle 7, the first cycle in which its verdict is registered.
-  assign lookup_cancel = !(flit_known[match_gate] && flit_ok[match_gate]);
+  assign lookup_cancel = !(flit_known[match_gate] && flit_ok[match_gate]
+                           && (match_main || flit_trusted[match_gate]));
 
   // Beat stream
   always_ff @(posedge clk) begin
@@ -497,7 +547,7 @@ module up_parse (
   assign resync = rx_dlp[DLP_ALIGNED] && (!in_step || newer);
   assign accept = rx_dlp[DLP_PAYLOAD] && (in_order || resync);
   assign changeable_now = rx_complete && rx_clean && accept;
-  assign cur_changeable = rx_sof ? flit_checked : cur_changeable_q;
+  assign cur_changeable = rx_sof ? changeable_now : cur_changeable_q;
   assign cur_id = rx_sof ? flit_counter : cur_id_q;
 
   // Boundary state in use
@@ -517,17 +567,26 @@ module up_parse (
     end
   end
 
+  // Only the DW of the open header itself are compared
+  logic [223:0] header_mask;
+
+  always_comb begin
+    for (int d = 0; d < 7; d++) begin
+      header_mask[32*d +: 32] = {32{32'(d) >= 32'(7 - open_in.count)}};
+    end
+  end
+
   // Early framing check
   // The early lookups of a flit are kept only when the early parse started
   // it from the boundary state that this parse committed. After a corrected
-  // flit the two can differ, and the flit is then not changeable.
+  // flit the two can differ, and this parse then issues the flit's lookups.
   assign trusted = (early_used_carry == carry_in)
                 && (early_used_open.valid == open_in.valid)
                 && (!open_in.valid || ((early_used_open.count == open_in.count)
                                     && (early_used_open.offset == open_in.offset)
                                     && (early_used_open.flit == open_in.flit)
                                     && (early_used_open.cq_before == open_in.cq_before)
-                                    && (early_used_open.tail == open_in.tail)));
+                                    && (((early_used_open.tail ^ open_in.tail) & header_mask) == '0)));
   assign flit_checked = changeable_now && trusted;
 
   // Boundaries
@@ -602,7 +661,7 @@ module up_parse (
 
   assign c0_same = !rx_sof;
   assign c0_eligible = open_in.changeable && (open_in.cq_before < 3'd4);
-  assign c0_straddled = c0_cq && c0_eligible && !c0_same && !(flit_checked && in_order && beat3_changeable_q);
+  assign c0_straddled = c0_cq && c0_eligible && !c0_same && !(changeable_now && in_order && beat3_changeable_q);
 
   assign base_count = rx_sof ? 3'd0 : cq_count_q;
   assign first_index = base_count + {2'b0, c0_cq && c0_same};
@@ -633,6 +692,64 @@ module up_parse (
       2'b11: cq_count_next = count_two;
       default: cq_count_next = count_one;
     endcase
+  end
+
+  // Lookups of a flit started from another state
+  // They leave a cycle later than the early parse's would, so each has a
+  // cycle less to wait for its deadline. Such a flit takes no insertions,
+  // because its free slots were found by the early parse. The keys are read
+  // from the received beat, which equals the corrected one in a clean flit,
+  // so that the corrected beat drives no more loads ahead of the framer.
+  logic        main_lookups;
+  logic        main_lookups_q;
+  logic [31:0] raw_dw [16];
+  logic [21:0] key_here [9];
+  logic [21:0] c0_key;
+  logic [21:0] c1_key;
+  logic [3:0]  c1_position;
+
+  assign main_lookups = rx_sof ? (changeable_now && !trusted) : main_lookups_q;
+  assign main_active = beat_in && main_lookups;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      raw_dw[p] = beat_raw[32*p +: 32];
+    end
+    for (int p = 0; p < 9; p++) begin
+      key_here[p] = {raw_dw[p+6][21:16], raw_dw[p+7][15:0]};
+    end
+    c0_key = {open_in.tail[32*6+16 +: 6], raw_dw[0][15:0]};
+    for (int n = 1; n < 7; n++) begin
+      if (32'(open_in.count) == n) begin
+        c0_key = {raw_dw[6 - n][21:16], raw_dw[7 - n][15:0]};
+      end
+    end
+    c1_key = 22'd0;
+    c1_position = 4'd0;
+    for (int p = 0; p < 8; p++) begin
+      c1_key = c1_key | ({22{start[p] & cq_here[p]}} & key_here[p]);
+      c1_position = c1_position | ({4{start[p] & cq_here[p]}} & 4'(p));
+    end
+  end
+
+  always_comb begin
+    main_offer[0] = '{valid: c0_cq && c0_eligible && main_lookups && (c0_same || (in_order && beat3_changeable_q)),
+                      main: 1'b1, slack: c0_same ? 2'd0 : 2'd1, key: c0_key,
+                      tag: {open_in.flit, open_in.offset}, gate: cur_id};
+    main_offer[1] = '{valid: beat_in && c1_cq && main_lookups && (first_index < 3'd4),
+                      main: 1'b1, slack: 2'd1, key: c1_key,
+                      tag: {cur_id, rx_index, c1_position}, gate: cur_id};
+    main_offer[2] = '{valid: beat_in && c2_cq && main_lookups && (c1_cq ? (first_index < 3'd3) : (first_index < 3'd4)),
+                      main: 1'b1, slack: 2'd1, key: key_here[8],
+                      tag: {cur_id, rx_index, 4'd8}, gate: cur_id};
+  end
+
+  // Early lookups of such a flit are refused from its cycle 6
+  always_comb begin
+    flit_distrusted = flit_known & ~flit_trusted & ~flit_starting;
+    if (beat_in && rx_sof && rx_complete && !trusted) begin
+      flit_distrusted[flit_counter] = 1'b1;
+    end
   end
 
   // Open header at the end of this beat
@@ -692,7 +809,7 @@ module up_parse (
     s2_c0_record <= c0_record;
     s2_first_index <= first_index;
     if (rx_sof) begin
-      s2_changeable <= flit_checked;
+      s2_changeable <= changeable_now;
       s2_complete <= rx_complete;
       s2_clean <= rx_clean;
       s2_payload <= rx_dlp[DLP_PAYLOAD];
@@ -727,6 +844,7 @@ module up_parse (
     if (rst) begin
       flit_counter <= 2'd0;
       cur_changeable_q <= 1'b0;
+      main_lookups_q <= 1'b0;
       cur_id_q <= 2'd0;
       cq_count_q <= 3'd0;
       run_carry <= 11'd0;
@@ -738,6 +856,7 @@ module up_parse (
       beat3_changeable_q <= beat_in && last_beat && cur_changeable;
       if (beat_in) begin
         cur_changeable_q <= cur_changeable;
+        main_lookups_q <= main_lookups;
         cur_id_q <= cur_id;
         cq_count_q <= cq_count_next;
         run_carry <= carry_out;
@@ -805,7 +924,8 @@ module up_parse (
   end
 
   always_ff @(posedge clk) begin
-    flit_changeable <= flit_checked;
+    flit_changeable <= changeable_now;
+    flit_fillable <= flit_checked;
     flit_replay_clean <= rx_complete && rx_clean && rx_dlp[DLP_PAYLOAD] && in_step && older;
     flit_fsn <= rx_fsn;
     flit_id <= flit_counter;
@@ -815,35 +935,44 @@ module up_parse (
 
   // FLIT VERDICTS
   // A flit's verdict is registered in its cycle 6, with its beat 0 here. An
-  // early lookup of a flit that is not changeable is cancelled, so that it
-  // never clears a command entry.
+  // early lookup of a flit that is not changeable, or that the early parse
+  // started from another state, is cancelled, so that it never clears a
+  // command entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_known <= '0;
       flit_ok <= '0;
+      flit_trusted <= '0;
     end else begin
       flit_known <= flit_known & ~flit_starting;
       if (beat_in && rx_sof && rx_complete) begin
         flit_known[flit_counter] <= 1'b1;
-        flit_ok[flit_counter] <= flit_checked;
+        flit_ok[flit_counter] <= changeable_now;
+        flit_trusted[flit_counter] <= trusted;
       end
     end
   end
 
-  // Lookup drops wait two cycles for the verdict of their flit
-  logic [1:0] drops_held [2][4];
+  // Lookup drops wait two cycles for the verdict of their flit. The early
+  // parse's drops count only for a flit that it started from the committed
+  // state.
+  logic [1:0] drops_held [2][2][4];     // by stage, parse and flit identifier
   logic [2:0] drops_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int g = 0; g < 4; g++) begin
-        drops_held[0][g] <= 2'd0;
-        drops_held[1][g] <= 2'd0;
+        for (int m = 0; m < 2; m++) begin
+          drops_held[0][m][g] <= 2'd0;
+          drops_held[1][m][g] <= 2'd0;
+        end
       end
     end else begin
       for (int g = 0; g < 4; g++) begin
-        drops_held[0][g] <= drops[g];
-        drops_held[1][g] <= drops_held[0][g];
+        for (int m = 0; m < 2; m++) begin
+          drops_held[0][m][g] <= drops[m][g];
+          drops_held[1][m][g] <= drops_held[0][m][g];
+        end
       end
     end
   end
@@ -851,8 +980,11 @@ module up_parse (
   always_comb begin
     drops_kept = 3'd0;
     for (int g = 0; g < 4; g++) begin
+      if (flit_ok[g] && flit_trusted[g]) begin
+        drops_kept = drops_kept + 3'(drops_held[1][0][g]);
+      end
       if (flit_ok[g]) begin
-        drops_kept = drops_kept + 3'(drops_held[1][g]);
+        drops_kept = drops_kept + 3'(drops_held[1][1][g]);
       end
     end
   end
@@ -1014,6 +1146,6 @@ module up_parse (
   end
 
   assign busy = early_valid || beat_in || s2_valid || fetch_valid || lookup_valid
-             || pending[0].valid || pending[1].valid || pending[2].valid;
+             || pending[0].valid || pending[1].valid || pending[2].valid || main_wait.valid;
 
 endmodule
