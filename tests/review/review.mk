@@ -1,6 +1,6 @@
 # EARLY FRAMING CASES
-# Bench runs that show faults of the early key framing. They fail on the
-# frozen RTL, so they stand as a listed miss and stay out of the listed runs
+# Bench runs that show faults of the early key framing. review_pack fails on
+# the RTL, so the cases stand as a listed miss and stay out of the listed runs
 # of design.json. A run passes only with exit status 0 and a bench output
 # whose last line is BENCH PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
@@ -39,46 +39,48 @@ review-cases:
 	done; \
 	echo "review-cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The check must tell a mended block from the frozen one. Each fix is
-# applied to a copy of the RTL of its own, and both fixes to a third copy,
-# which must come out the same in either order. With the fix of the crossing
-# lookup and the tail compare, review_dlp and review_tail must pass, with the
-# fix of the early framing state review_desync, and with both all three,
-# while each case fails on the frozen RTL.
+# The check must tell the mended RTL from the block before the fixes. The
+# fixes of the early framing (E1) and of the crossing lookup and the tail
+# compare (E2, E3) stand in the RTL, and their patches are kept here. Each is
+# reverted on a copy of the RTL of its own, and both on a third copy, which
+# must come out the same in either order. review_desync, review_dlp and
+# review_tail must pass on the RTL, review_desync must fail without the fix
+# of E1, review_dlp without the fix of E2 and E3, and all three without
+# either. review_tail passes with either fix alone, because with the fix of
+# E1 the main parse issues the lookups of the flit that E3 left untrusted.
 REVIEW_FIX := tests/cases/review/early_framing_fix.patch
 REVIEW_STATE_FIX := tests/cases/review/early_framing_e1_fix.patch
-REVIEW_MENDED := $(REVIEW_DIR)/mended
+REVIEW_UNMENDED := $(REVIEW_DIR)/unmended
 REVIEW_CONTROL_TESTS := review_desync review_dlp review_tail
-REVIEW_CONTROL := early_framing_fix:review_dlp early_framing_fix:review_tail early_framing_e1_fix:review_desync \
-  both:review_desync both:review_dlp both:review_tail
+REVIEW_CONTROL := without_e1:review_desync without_e2_e3:review_dlp \
+  without_both:review_desync without_both:review_dlp without_both:review_tail
 
-# review_mend: folder, patches in the order given
-review_mend = mkdir -p $(1) && cp --parents $(RTL_FILES) $(REVIEW_MODELS) $(1)/ && \
-  for fix in $(2); do patch -p1 --batch --silent --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$fix || exit 1; done
+# review_revert: folder, patches to take out in the order given
+review_revert = mkdir -p $(1) && cp --parents $(RTL_FILES) $(REVIEW_MODELS) $(1)/ && \
+  for fix in $(2); do patch -R -p1 --batch --silent --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(CURDIR)/$$fix || exit 1; done
 
 review-cases-control:
 	$(review_inputs)
-	@rm -rf $(REVIEW_MENDED)
-	@($(call review_mend,$(REVIEW_MENDED)/early_framing_fix/source,$(REVIEW_FIX))) \
-	  && ($(call review_mend,$(REVIEW_MENDED)/early_framing_e1_fix/source,$(REVIEW_STATE_FIX))) \
-	  && ($(call review_mend,$(REVIEW_MENDED)/both/source,$(REVIEW_FIX) $(REVIEW_STATE_FIX))) \
-	  && ($(call review_mend,$(REVIEW_MENDED)/reversed/source,$(REVIEW_STATE_FIX) $(REVIEW_FIX))) || { \
-	  echo "the fixes do not apply to the RTL"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
-	@diff -r -q $(REVIEW_MENDED)/both/source $(REVIEW_MENDED)/reversed/source || { \
-	  echo "the two fixes give other files in the other order"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
-	@for test in $(REVIEW_CONTROL_TESTS); do \
-	  $(call review_sim,,$(REVIEW_MENDED)/frozen/$$test,$$test); status=$$?; \
-	  $(call review_verdict,$(REVIEW_MENDED)/frozen/$$test/sim.log); \
-	  echo "$$ok $$verdict" > $(REVIEW_MENDED)/frozen/$$test/verdict; \
-	done
-	@passed=0; failed=0; for pair in $(REVIEW_CONTROL); do \
+	@rm -rf $(REVIEW_UNMENDED)
+	@($(call review_revert,$(REVIEW_UNMENDED)/without_e1/source,$(REVIEW_STATE_FIX))) \
+	  && ($(call review_revert,$(REVIEW_UNMENDED)/without_e2_e3/source,$(REVIEW_FIX))) \
+	  && ($(call review_revert,$(REVIEW_UNMENDED)/without_both/source,$(REVIEW_STATE_FIX) $(REVIEW_FIX))) \
+	  && ($(call review_revert,$(REVIEW_UNMENDED)/reversed/source,$(REVIEW_FIX) $(REVIEW_STATE_FIX))) || { \
+	  echo "the fixes do not come out of the RTL"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
+	@diff -r -q $(REVIEW_UNMENDED)/without_both/source $(REVIEW_UNMENDED)/reversed/source || { \
+	  echo "taking the two fixes out gives other files in the other order"; echo "review-cases-control: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; for test in $(REVIEW_CONTROL_TESTS); do \
+	  $(call review_sim,,$(REVIEW_UNMENDED)/rtl/$$test,$$test); status=$$?; \
+	  $(call review_verdict,$(REVIEW_UNMENDED)/rtl/$$test/sim.log); \
+	  if [ $$ok -eq 1 ]; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=fail; fi; \
+	  echo "$$test, RTL: $$result, $$verdict"; \
+	done; \
+	for pair in $(REVIEW_CONTROL); do \
 	  copy=$${pair%%:*}; test=$${pair#*:}; \
-	  read frozen_ok frozen < $(REVIEW_MENDED)/frozen/$$test/verdict; \
-	  $(call review_sim,$(REVIEW_MENDED)/$$copy/source/,$(REVIEW_MENDED)/$$copy/$$test,$$test); status=$$?; \
-	  $(call review_verdict,$(REVIEW_MENDED)/$$copy/$$test/sim.log); \
-	  if [ $$frozen_ok -eq 0 ] && [ $$ok -eq 1 ]; then passed=$$((passed + 1)); result=pass; \
-	  else failed=$$((failed + 1)); result=fail; fi; \
-	  echo "$$test, $$copy: $$result, frozen RTL: $$frozen; mended: $$verdict"; \
+	  $(call review_sim,$(REVIEW_UNMENDED)/$$copy/source/,$(REVIEW_UNMENDED)/$$copy/$$test,$$test); status=$$?; \
+	  $(call review_verdict,$(REVIEW_UNMENDED)/$$copy/$$test/sim.log); \
+	  if [ $$ok -eq 0 ]; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=fail; fi; \
+	  echo "$$test, $$copy: $$result, $$verdict"; \
 	done; \
 	echo "review-cases-control: $$passed passed, $$failed failed"; test $$failed -eq 0
 
