@@ -214,10 +214,13 @@ The cut of one upstream stage, which frames the lookup keys on the received
 beats a cycle early (RTL 0427b7a), changed the pipeline after these reviews.
 It was reviewed on its own, by a reader who had no part in it, from the
 requirements, the specification, the change and the RTL, with four new bench
-cases run on the RTL. Findings E1 to E5 are open: the RTL is frozen, and
-their fixes wait for a layout run. E6 was a fault of the specification and
-is fixed there. The four cases fail on the current RTL and stand together as
-the listed miss ``review-cases`` (``make review-cases``).
+cases run on the RTL. The fixes of E1, E2 and E3 are in the RTL since commit
+4bc2d41, taken in under the RTL freeze with these findings as the reason, and
+the layout was rebuilt from it. E4 is open, E5 was fixed in the bench, and E6
+was a fault of the specification and is fixed there. review_pack (E4) fails
+on the RTL and stands as the listed miss ``review-cases``
+(``make review-cases``), and ``make review-cases-control`` shows the other
+three cases failing on copies with the fixes taken out.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +240,7 @@ the listed miss ``review-cases`` (``make review-cases``).
        such flits lose their changes, but gives no bound, and the bench
        does not model the rule.
      - serious
-     - Proposed, not in the RTL and without a layout run: a flit that the
+     - In the RTL since 4bc2d41: a flit that the
        early parse did not start from the committed state stays
        changeable. The main parse issues its lookups a cycle later than
        the early parse would, and the flit takes no insertions. While the
@@ -247,12 +250,12 @@ the listed miss ``review-cases`` (``make review-cases``).
        throughput goal, only the fourth of four CQ writes in beats 0 and 1
        then passes unjammed, counted as ``OVER_FOUR``. Such flits follow until the
        two states agree again or an idle cycle comes, 17 in this case.
-       Synthesis of a patched copy adds 63 registers and meets the clock
-       by its estimate (run e1_fix_01). The bench does not model the
-       slower lookups or the skipped insertions.
-     - ``review_desync`` on a patched copy, alone and with the fix of E2
-       and E3 (``make review-cases-control``), with the nine listed runs
-       unchanged at seed 1
+       Synthesis of a patched copy added 63 registers and met the clock
+       by its estimate (run e1_fix_01). The specification states the
+       bound. The bench does not model the slower lookups or the skipped
+       insertions.
+     - ``review_desync``, which fails with the fix taken out
+       (``make review-cases-control``)
    * - E2
      - A clean flit ends with a CQ write that crosses into the next flit.
        That flit has no payload, but a corrected error sets its received
@@ -260,15 +263,16 @@ the listed miss ``review-cases`` (``make review-cases``).
        crossing lookup is issued and clears the command entry, where the
        write should pass without a lookup and be counted once.
      - minor
-     - Proposed: require the early state to be fresh for the crossing
-       lookup (one term).
+     - In the RTL since 4bc2d41: the crossing lookup needs the early
+       state to be fresh (one term).
      - ``review_dlp``
    * - E3
      - A correction in data DW 53, ahead of a crossing header at DW 55,
        makes the next clean flit not changeable, though both parses carry
        the same boundary and header.
      - minor
-     - Proposed: compare only the open header's own DW of the tail.
+     - In the RTL since 4bc2d41: only the open header's own DW of the
+       tail are compared.
      - ``review_tail``
    * - E4
      - Four CQ writes at DW 32, 40, 48 and 56 (the last crossing), then

@@ -326,12 +326,22 @@ cycle 9 of the flit before, when the main parse is still committing that
 flit, so it starts from the early parse's own state, committed in cycle 8.
 
 The two states can differ only after a corrected flit whose correction moved
-a TLP start or changed a header that crosses the flit end. A flit that the
-early parse did not start from the state that the main parse committed is
-not changeable, whatever the rules under Changes give, and its CQ writes are
-counted as ``NOT_CHANGEABLE``. The flits that follow a corrected flit
-without a gap can therefore lose their changes until the two states agree
-again. The first flit after an idle cycle always starts from the main
+a TLP start or changed the open header of a TLP that crosses the flit end.
+Only the DW of that header are compared, so a correction elsewhere in the
+tail leaves the states equal. A flit that the early parse did not start from
+the state that the main parse committed stays changeable under the rules of
+Changes, but its early lookups are refused and, if already read, dropped in
+their compare cycle. The main parse issues its lookups instead, a cycle later
+(a key in beat k is read from cycle 7 + k), through a one-entry register
+ahead of the lookup queue, and no new early lookup is issued while it does.
+The deadline below is unchanged, so among the throughput goal's packings the
+fourth of four CQ writes starting in beats 0 and 1 misses it in such a flit.
+In general, a CQ write whose key can then no longer be read by cycle 8 + b
+passes unjammed and is counted as ``OVER_FOUR``. Such a flit takes no held
+completions, because its free slots were found by the early parse. Beat 0 of
+the first gapless flit after it has its lookups read a cycle late too. The
+run of such flits lasts until the two states agree again or an idle cycle
+comes, and the first flit after an idle cycle always starts from the main
 state.
 
 A lookup can be read before its flit's changeable flag is registered in
@@ -680,7 +690,8 @@ read-only register is ignored and answered as done.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0427b7a. The routed layout, the whole sign-off
-run and the netlist simulations were made on it. From here on an RTL change
-needs a reason from a report, a review finding or a failing test, given in
-its commit message.
+The RTL was frozen at commit 0427b7a. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, given in its
+commit message. One change followed: commit 4bc2d41 took in the fixes of
+the review findings E1, E2 and E3 of the early key framing, and the layout
+was rebuilt from it.
