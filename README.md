@@ -96,11 +96,14 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0427b7a, the last commit that changed `rtl/`.
-Every run of the layout, the whole sign-off runs and the netlist simulations
-were made on it. The bench has changed since (new runs and sharper checks,
-`runs/bench_02.rst` to `runs/bench_04.rst`). An RTL change from here on needs a
-reason from a report, a review finding or a failing test, written in its
+The RTL was frozen at commit 0427b7a. One change has followed, with its
+reason in the commit message: commit 4bc2d41 took in the fixes of the review
+findings E1, E2 and E3 of the early key framing (`doc/design_review.rst`).
+The layout route_04 and the sign-off checks of signoff_05 were made on it,
+and route_03 and the sign-off runs signoff_02 to signoff_04 on 0427b7a. The
+bench has changed since the freeze (new runs and sharper checks,
+`runs/bench_02.rst` to `runs/bench_04.rst`). Every further RTL change needs
+a reason from a report, a review finding or a failing test, written in its
 commit message.
 
 ## Documents
