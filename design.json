@@ -95,7 +95,9 @@
       "+test=straddle",
       "+test=hold",
       "+test=sets",
-      "+test=dlp"
+      "+test=dlp",
+      "+test=review_desync",
+      "+test=review_dlp"
     ]
   },
   "spec": "doc/spec.rst",

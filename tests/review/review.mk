@@ -1,8 +1,10 @@
 # EARLY FRAMING CASES
 # Bench runs that show faults of the early key framing. review_pack fails on
-# the RTL, so the cases stand as a listed miss and stay out of the listed runs
-# of design.json. A run passes only with exit status 0 and a bench output
-# whose last line is BENCH PASS, with no BENCH FAIL anywhere in it.
+# the RTL, so the cases stand together as a listed miss. review_desync and
+# review_dlp, which pass since the fixes of E1 to E3, are listed runs of
+# design.json too (the description allows twelve). A run
+# passes only with exit status 0 and a bench output whose last line is BENCH
+# PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
 REVIEW_TESTS := review_desync review_dlp review_tail review_pack
 REVIEW_SEED ?= 1
