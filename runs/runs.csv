@@ -14,3 +14,7 @@ signoff_02_routing,0427b7a,routing check alone (--only routing) on route_03,,,,,
 bench_03,0427b7a,RTL bench,,,,,,,,bench of 088f17d: 10 of 10 runs pass (bench check alone); the new run dlp fails on a copy that reads the received DLP bytes (see bench_03.rst)
 bench_04,0427b7a,RTL bench,,,,,,,,bench of f8dfcfb: 10 of 10 runs pass (bench check alone); dlp also fails on copies that read only the received ALIGNED or ACK_VALID flag (see bench_04.rst)
 e1_fix_01,0427b7a with the proposed fix of E1,synthesis of a patched copy,,,,,,25518.7,159009,not in the RTL; area and cells at synthesis; the estimate meets 1 GHz with 28 ps (frozen RTL 25 ps) and 63 registers are added; review_desync and the nine listed runs pass on the copy at seed 1 (see e1_fix_01.rst)
+signoff_03,0427b7a,whole sign-off run (-j 4) on route_03 stopped after 2 h 0 min,,,,,,,,12 checks PASS and 3 N/A before the stop; size OPEN (listed); the timing audits ran one mode at a time (see signoff_03.rst)
+signoff_04,0427b7a,whole sign-off run (-j 7) on route_03 stopped after 2 h 5 min,,,,,,,,20 checks PASS and 3 N/A; size OPEN (listed); ir routing clocks sdc constrained exceptions goals record not reported; two audits ran at a time (see signoff_03.rst)
+route_04,4bc2d41,GDS,44.3,0.0,7.2,0 (377 edges over the adjusted capacity),0,30427.5,198887,RTL with the fixes of review findings E1 to E3; flow of route_03; SLVT 6.89%; utilization 61.62%; own checks pass (see route_04.rst); area and instances at global route after repair
+signoff_05,4bc2d41,sign-off checks in parts (--only) on route_04,,,,,,,,see signoff_05.rst; no whole run

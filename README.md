@@ -15,18 +15,18 @@ modes (64 GT/s, 32 GT/s and scan shift) on one database.
 ![final layout, clock wires shown](runs/final.png)
 
 **Status: not signed off.** The design is routed to GDS with no router
-marker (run route_03: flow of commit 01ec67a on RTL 0427b7a), and `make
-signoff` ran the whole sign-off command on it in every mode and corner
-(signoff_02, `runs/signoff_02.rst`). We stopped it after 3 h 43 min, when 21
-of its checks had passed, including IR drop, DRC, LVS, crossings and slack
-in every mode at SS, TT and FF; three had nothing to judge; and the cell
-count stood open as a listed miss. The timing audit behind the checks
-clocks, sdc, constrained and exceptions was still running, and routing,
-goals and record had not reported, so the run gave no verdict line. The
-routing check, run alone on the same layout afterwards, passed. The review of
-the early key framing left findings that are open under the RTL freeze (see
-Open). Each row below names the run that gave its figure (records in
-`runs/`).
+marker (run route_04: flow of route_03 on RTL 4bc2d41, which took in the
+fixes of the review findings E1 to E3). No whole sign-off run has ended with
+a verdict line on any routed layout of the block: the timing audit behind
+the checks clocks, sdc, constrained and exceptions takes about 2 h 15 min a
+mode here and runs two modes at a time, so a whole run needs about 6 h 15 min
+(`runs/signoff_03.rst`), and every start so far (signoff_01 to signoff_04) was
+stopped. On route_03, signoff_04 passed 20 checks, with size open as listed
+and three N/A; ir, routing, goals, record and the four audit checks did not
+report, and ir and routing had passed in signoff_02 and alone. On route_04 the checks of signoff_05 ran in
+parts (`runs/signoff_05.rst`), and the project's own checks all pass. The cell
+count stands open as a listed miss, and so does one review case (E4). Each
+row below names the run that gave its figure (records in `runs/`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -35,27 +35,27 @@ Open). Each row below names the run that gave its figure (records in
 | completions matched per flit | 4 | 4.00 | bench `+test=workload` |
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
-| bench runs | all pass | 10 of 10 | bench_04 (8 of 8 of the earlier bench in signoff_02) |
-| RTL coverage, lines and branches | 90% | 99.68%, 99.42% | bench_02, signoff_02 coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | bench_02 |
-| cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 158,120 logic cells at synthesis, hold depth 32: **missed** | signoff_02 size check |
-| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items | signoff_02 slack check |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_02 electrical check |
-| core clock insertion and skew, both rates | 350 ps, 80 ps | 270.2 ps, 37.7 ps | route_03 clock check (SS, no derates) |
-| trace clock insertion and skew | 350 ps, 80 ps | 221.6 ps, 18.8 ps | route_03 clock check |
-| SLVT share | at most 32% | 8.12% of 190,060 instances | route_03 layout figures |
-| starting utilization | 52%, 1.5:1 | 51.8% of synthesized cells and macros, 181.0 x 272.2 um core; 56.5% after the scan swap and taps | route_03 layout figures |
-| final utilization | | 61.4% | route_03 layout figures |
-| router markers, antenna | none | 0, 0 | route_03 |
-| opens, shorts, routing rules | none | 0 of 196,569 nets open, 0 shorts, 0 violations | routing check alone on route_03 (signoff_02) |
-| IR drop | at most 3% per rail | 2.76% VDD, 2.61% VSS | signoff_02 ir check (also route_03) |
-| DRC, LVS | clean | DRC 3 of 3 items, LVS 7 of 7 (metal traced, no device deck) | signoff_02 |
-| final netlist equal to synthesis | proof | proved | signoff_02 equiv check |
-| clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_02 crossings check |
-| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, route_03 |
-| rate switch on the final netlist (review finding R6) | no core clock pulse under 500 ps, every beat once | 18 of 18 cases, shortest pulse 500 ps | `make rate-switch`, route_03 |
+| bench runs | all pass | 10 of 10 on RTL 4bc2d41 | CI trial of a351cef (function step) |
+| RTL coverage, lines and branches | 90% | coverage check passed (3 of 3) | CI trial of a351cef; 99.68%, 99.42% in bench_02 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | check passed; survivors 25, 97 and 98 | CI trial of a351cef |
+| cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
+| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items | signoff_05 slack check |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_05 electrical check |
+| core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps | route_04 clock check (SS, no derates) |
+| trace clock insertion and skew | 350 ps, 80 ps | 221.1 ps, 15.8 ps | route_04 clock check |
+| SLVT share | at most 32% | 6.89% of 192,219 instances | route_04 layout figures |
+| starting utilization | 52%, 1.5:1 | 51.9% of synthesized cells and macros, 181.4 x 272.2 um core; 56.55% after the scan swap and taps | route_04 layout figures |
+| final utilization | | 61.62% | route_04 layout figures |
+| router markers, antenna | none | 0, 0 | route_04 |
+| opens, shorts, routing rules | none | 0 of 196,569 nets open, 0 shorts, 0 violations | routing check alone on route_03 (signoff_02); not run on route_04 |
+| IR drop | at most 3% per rail | 2.76% VDD, 2.61% VSS | signoff_02 ir check on route_03 |
+| DRC, LVS | clean | DRC 3 of 3 items (signoff_05); LVS 7 of 7 on route_03 (signoff_04, metal traced, no device deck) | signoff_05, signoff_04 |
+| final netlist equal to synthesis | proof | proved | signoff_05 equiv check |
+| clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_05 crossings check |
+| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, route_04 |
+| rate switch on the final netlist (review finding R6) | no core clock pulse under 500 ps, every beat once | 18 of 18 cases, shortest pulse 500 ps | `make rate-switch`, route_04 |
 | control outputs known after each reset (four states) | none unknown | none unknown, 74 checks at both rates, RTL | `make four-state` |
-| review cases of the early key framing | all pass | 0 of 4: **missed** | `make review-cases` |
+| review cases of the early key framing | all pass | 3 of 4: **missed** (`review_pack`, E4) | `make review-cases` |
 
 ## Building and testing
 
@@ -70,8 +70,9 @@ with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
 of the placed netlist with its failing case. On a clean clone of commit
-290df03, `.ci/run` ran all 13 steps in 34 min 47 s: 12 passed, and the
-review cases stood as the listed miss.
+a351cef, `.ci/run` ran all 16 steps in 44 min 51 s, beside sign-off checks
+of signoff_05: 15 passed, and the review cases stood as the listed miss.
+Later commits list two more bench runs and add records.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
@@ -123,35 +124,37 @@ commit message.
 
 Each sign-off miss stands in `signoff/pending` with its figure and cause.
 
-- Size: 158,120 logic cells at synthesis against at most 150,000 (1.5 times
-  the limits' 100,000) and about 50,000 planned, at the smallest hold depth
-  (32). The three 512-bit CRC trees, the two receive units, the hold entries
-  and the early key framer dominate; the counts by unit are in
-  `runs/place_01.rst` and `runs/bench_01.rst`.
-- The review of the early key framing (`doc/design_review.rst`, E1 to E6)
-  found one serious fault, a corrected byte that leaves up to 17 gapless
-  flits unchangeable, and five minor ones. E1 to E5 are open under the RTL
-  freeze. E6, a wrong row of the upstream cycle table, is corrected in the
-  specification and checked by `make cycle-table`. Four bench cases fail on
-  the frozen RTL (`make review-cases`, the listed miss `review-cases`). On
-  copies of the RTL, a proposed fix of E1 passes `review_desync` and a
-  proposed fix of E2 and E3 passes `review_dlp` and `review_tail`, alone and
-  together (`make review-cases-control`, run `runs/e1_fix_01.rst`); no fix
-  has had a layout run.
-- The whole run signoff_02 gave no verdict line, and the clocks, sdc,
-  constrained, exceptions, goals and record checks have no result on
-  route_03. The timing audit traces every one of the 3,144 ports before and
-  after the exceptions, about two hours for each of func64, func32 and shift
-  at SS, and it starts only after 3 h of other checks, so a whole run takes
-  about seven hours here at two parallel jobs. The early sign-off run of CI
-  judges sdc, constrained and exceptions on the placed layout with ideal
-  clocks (PASS on route_03's placement), and the clock check above covers
-  insertion and skew but not the port-register or slew items of the clocks
-  check.
-- Mutants 25 (a register file read enabled every cycle) and 97 (the fetch
-  queue's bank take limit) survive. Neither changes the ports, since the read
-  data is used only after an enabled read and no beat completes more than
-  four SQ fetches (`runs/bench_02.rst`).
+- Size: 159,764 logic cells at synthesis (RTL 4bc2d41) against at most
+  150,000 (1.5 times the limits' 100,000) and about 50,000 planned, at the
+  smallest hold depth (32). The three 512-bit CRC trees, the two receive
+  units, the hold entries and the early key framer dominate; the counts by
+  unit are in `runs/place_01.rst` and `runs/bench_01.rst`, and the fixes of
+  E1 to E3 added about 1,400 cells.
+- Review finding E4 of the early key framing (`doc/design_review.rst`) is
+  open: four CQ writes in beats 2 and 3 with the last one crossing, then four
+  in beats 0 and 1 of the next flit, give six lookup deadlines in four read
+  cycles, and `review_pack` fails (the listed miss `review-cases`). E1 to E3
+  are fixed in the RTL and E5 in the bench, and E6 was corrected in the
+  specification. `make review-cases-control` shows the cases of E1 to E3
+  failing with the fixes taken out of copies of the RTL.
+- No whole sign-off run has ended (`runs/signoff_03.rst`). The timing audit
+  traces every one of the 3,144 ports before and after the exceptions, about
+  2 h 15 min for each of func64, func32 and shift at SS. The command runs two
+  audits at a time, because its own process holds about 27 GB and it starts
+  a run on the database only while the estimate fits in memory, so a whole
+  run takes about 6 h 15 min at seven jobs. The clocks, sdc, constrained,
+  exceptions, goals and record checks have no result on any routed layout.
+  The early sign-off run of CI judges sdc, constrained and exceptions on the
+  placed layout with ideal clocks (PASS on route_04's placement), and the
+  clock check above covers insertion and skew but not the port-register or
+  slew items of the clocks check.
+- In the CI trial of a351cef, mutants 25 (a register file read enabled
+  every cycle), 98 (the fetch queue's bank take limit, numbered 97 before the
+  fix of E1) and 97 (`rx_sof` stuck at 0 in the new lookup path of the main
+  parse) survived. 25 and 98 do not change the ports, since the read data is
+  used only after an enabled read and no beat completes more than four SQ
+  fetches (`runs/bench_02.rst`). For 97 the bench now lists `review_desync`
+  and `review_dlp` as runs (`runs/signoff_05.rst`).
 - The static drop meets 3% by 0.24 points on VDD (route_03), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
@@ -167,7 +170,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
 - The bench stops checking the straddle and match counters of a crossing CQ
-  write whose next flit is not changeable. Its run `dlp` catches a block
+  write whose next flit is not changeable, and it does not model the later
+  lookups and the skipped insertions of a flit that the early parse started
+  from another state (the fix of E1). Its run `dlp` catches a block
   that takes the PAYLOAD or ALIGNED flag or the FSN of a corrected flit in
   either direction, or its ACK_VALID flag or ACK downstream, from the
   received bytes. It flips only bit 0 of the FSN and of ACKN, so a block
