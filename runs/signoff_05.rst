@@ -23,8 +23,10 @@ electrical  PASS    19 of 19                                             layout3
 macros      PASS    11 of 11                                             layout3
 slack       PASS    63 of 63, every mode at SS, TT and FF                layout3
 corners     PASS    14 of 14                                             layout3
+rtl         PASS    7 of 7                                               layout3
 lock        PASS    2 of 2                                               function2
 design      PASS    14 of 14 (twelve bench runs)                         function2
+bench       PASS    19 of 19 (twelve runs)                               function2
 antenna     N/A     the kit has no antenna rules                         layout
 frozen      N/A     the configuration freezes nothing                    layout
 rebuilt     N/A     no view is listed                                    layout

@@ -35,7 +35,7 @@ row below names the run that gave its figure (records in `runs/`).
 | completions matched per flit | 4 | 4.00 | bench `+test=workload` |
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
-| bench runs | all pass | 10 of 10 on RTL 4bc2d41 | CI trial of a351cef (function step) |
+| bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_05 bench check |
 | RTL coverage, lines and branches | 90% | coverage check passed (3 of 3) | CI trial of a351cef; 99.68%, 99.42% in bench_02 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | check passed; survivors 25, 97 and 98 | CI trial of a351cef |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
