@@ -24,6 +24,8 @@ macros      PASS    11 of 11                                             layout3
 slack       PASS    63 of 63, every mode at SS, TT and FF                layout3
 corners     PASS    14 of 14                                             layout3
 rtl         PASS    7 of 7                                               layout3
+power       PASS    6 of 6; 188.9 mW in the workload                     layout3
+ir          PASS    2 of 2; VDD 2.60% (18.2 mV), VSS 2.63% (18.4 mV)     layout3
 lock        PASS    2 of 2                                               function2
 design      PASS    14 of 14 (twelve bench runs)                         function2
 bench       PASS    19 of 19 (twelve runs)                               function2
@@ -35,7 +37,8 @@ rebuilt     N/A     no view is listed                                    layout
 The first run (``layout``, seven jobs) was killed by the kernel for want of
 memory after 40 minutes, while the function checks of another run and of
 the CI trial ran beside it; its six checks above had reported. ``layout3``
-ran the rest at ten jobs. On the RTL, the CI trial of a351cef passed the
+ran the rest at ten jobs and reported a worst setup slack of 51.2 ps and a
+worst hold slack of 5.4 ps over every mode and corner. On the RTL, the CI trial of a351cef passed the
 bench (17 of 17 items, ten runs), coverage and mutants, with three survivors:
 25 and 98 as before, and 97, ``rx_sof`` stuck at 0 in the new lookup path
 of the main parse. The bench then listed ``review_desync`` and

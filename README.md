@@ -39,7 +39,7 @@ row below names the run that gave its figure (records in `runs/`).
 | RTL coverage, lines and branches | 90% | coverage check passed (3 of 3) | CI trial of a351cef; 99.68%, 99.42% in bench_02 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | check passed; survivors 25, 97 and 98 | CI trial of a351cef |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
-| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items | signoff_05 slack check |
+| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_05 slack check |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_05 electrical check |
 | core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps | route_04 clock check (SS, no derates) |
 | trace clock insertion and skew | 350 ps, 80 ps | 221.1 ps, 15.8 ps | route_04 clock check |
@@ -48,7 +48,7 @@ row below names the run that gave its figure (records in `runs/`).
 | final utilization | | 61.62% | route_04 layout figures |
 | router markers, antenna | none | 0, 0 | route_04 |
 | opens, shorts, routing rules | none | 0 of 196,569 nets open, 0 shorts, 0 violations | routing check alone on route_03 (signoff_02); not run on route_04 |
-| IR drop | at most 3% per rail | 2.76% VDD, 2.61% VSS | signoff_02 ir check on route_03 |
+| IR drop | at most 3% per rail | 2.60% VDD, 2.63% VSS | signoff_05 ir check on route_04 |
 | DRC, LVS | clean | DRC 3 of 3 items (signoff_05); LVS 7 of 7 on route_03 (signoff_04, metal traced, no device deck) | signoff_05, signoff_04 |
 | final netlist equal to synthesis | proof | proved | signoff_05 equiv check |
 | clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_05 crossings check |
@@ -155,7 +155,7 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   used only after an enabled read and no beat completes more than four SQ
   fetches (`runs/bench_02.rst`). For 97 the bench now lists `review_desync`
   and `review_dlp` as runs (`runs/signoff_05.rst`).
-- The static drop meets 3% by 0.24 points on VDD (route_03), with the
+- The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
 - After the clock tree, hold repair puts about 5,600 buffers on the PIPE
