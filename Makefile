@@ -300,8 +300,9 @@ TEST_STEPS := function four-state four-state-test review-cases review-cases-cont
 
 # SIGN-OFF: the flow to GDS, the whole sign-off run in every mode and corner,
 # and the project's own checks with their failing cases. The sign-off command
-# keeps its own verdict. Memory bounds its parallel jobs on this design.
-SIGNOFF_JOBS ?= 2
+# keeps its own verdict. Each mode's timing audit holds a worker for every
+# corner of that mode, so fewer than seven jobs audit the modes one at a time.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS := final signoff-run four-state four-state-test review-cases review-cases-control cycle-table \
   cycle-table-test bench-dlp-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
   clock-check clock-check-test layout-figures layout-figures-test views views-test

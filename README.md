@@ -64,7 +64,7 @@ command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
 key framing (a listed miss) with their control, the check of the upstream
 cycle table against the RTL, the DLP control of the testbench (the run `dlp`
-must pass on the frozen RTL and fail on each copy that reads the received
+must pass on the RTL and fail on each copy that reads the received
 DLP bytes, or only their ALIGNED or ACK_VALID flag), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
