@@ -29,6 +29,8 @@ ir          PASS    2 of 2; VDD 2.60% (18.2 mV), VSS 2.63% (18.4 mV)     layout3
 lock        PASS    2 of 2                                               function2
 design      PASS    14 of 14 (twelve bench runs)                         function2
 bench       PASS    19 of 19 (twelve runs)                               function2
+coverage    PASS    3 of 3; lines 99.33%, branches 99.00%                function2
+mutants     PASS    2 of 2; 29 of 30, 19 of 20 in control logic          function2
 antenna     N/A     the kit has no antenna rules                         layout
 frozen      N/A     the configuration freezes nothing                    layout
 rebuilt     N/A     no view is listed                                    layout
@@ -42,8 +44,10 @@ worst hold slack of 5.4 ps over every mode and corner. On the RTL, the CI trial 
 bench (17 of 17 items, ten runs), coverage and mutants, with three survivors:
 25 and 98 as before, and 97, ``rx_sof`` stuck at 0 in the new lookup path
 of the main parse. The bench then listed ``review_desync`` and
-``review_dlp`` as runs, and ``function2`` judges that bench.
+``review_dlp`` as runs, and ``function2`` judged that bench: mutant 97 is
+caught, and 25 and 98 survive as before.
 
 Not run on route_04: lvs, routing, the four timing audit checks, goals and
-record. LVS and routing passed on route_03, whose flow and grid are the
+record. gatesim ran the ten bench runs of the description before the two
+review runs were listed. LVS and routing passed on route_03, whose flow and grid are the
 same.

@@ -36,8 +36,8 @@ row below names the run that gave its figure (records in `runs/`).
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_05 bench check |
-| RTL coverage, lines and branches | 90% | coverage check passed (3 of 3) | CI trial of a351cef; 99.68%, 99.42% in bench_02 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | check passed; survivors 25, 97 and 98 | CI trial of a351cef |
+| RTL coverage, lines and branches | 90% | 99.33%, 99.00% | signoff_05 coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_05 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
 | setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_05 slack check |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_05 electrical check |
@@ -148,13 +148,12 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   placed layout with ideal clocks (PASS on route_04's placement), and the
   clock check above covers insertion and skew but not the port-register or
   slew items of the clocks check.
-- In the CI trial of a351cef, mutants 25 (a register file read enabled
-  every cycle), 98 (the fetch queue's bank take limit, numbered 97 before the
-  fix of E1) and 97 (`rx_sof` stuck at 0 in the new lookup path of the main
-  parse) survived. 25 and 98 do not change the ports, since the read data is
-  used only after an enabled read and no beat completes more than four SQ
-  fetches (`runs/bench_02.rst`). For 97 the bench now lists `review_desync`
-  and `review_dlp` as runs (`runs/signoff_05.rst`).
+- Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
+  queue's bank take limit) survive (signoff_05). Neither changes the ports,
+  since the read data is used only after an enabled read and no beat
+  completes more than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in
+  the new lookup path of the main parse, survived the CI trial of a351cef
+  and is caught since `review_desync` and `review_dlp` are listed runs.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
