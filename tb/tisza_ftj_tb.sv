@@ -32,6 +32,8 @@ module tisza_ftj_tb;
     int error_kind;                       // 0 none, 1 correctable, 2 uncorrectable, 7 error_byte
     int error_byte = -1;
     logic [7:0] error_value;              // XORed into error_byte for kind 7
+    int second_byte = -1;                 // kind 7 only, in another interleave
+    logic [7:0] second_value;
     int drive_cycle;
     bit complete;
     bit follows_gapless;                  // beat 0 came right after the previous flit
@@ -595,6 +597,22 @@ module tisza_ftj_tb;
     dn_add(tlp_doorbell(DB_BASE, queue, cq_head, value), -1, (cq_head << 24) | (queue << 16) | value);
   endfunction
 
+  // ERRORS AT CHOSEN BYTES
+  function automatic void put_errors(flit_rec rec);
+    put_byte(rec.sent, rec.error_byte, get_byte(rec.sent, rec.error_byte) ^ rec.error_value);
+    if (rec.second_byte >= 0)
+      put_byte(rec.sent, rec.second_byte, get_byte(rec.sent, rec.second_byte) ^ rec.second_value);
+  endfunction
+
+  // A 10-bit DLP field starts at low_byte. Its bytes lie in different interleaves, so that one
+  // error in each is corrected.
+  function automatic void flip_field(flit_rec rec, int low_byte, logic [9:0] mask);
+    rec.error_byte = low_byte;
+    rec.error_value = mask[7:0];
+    rec.second_byte = low_byte + 1;
+    rec.second_value = {6'b0, mask[9:8]};
+  endfunction
+
   // UPSTREAM DRIVER
   function automatic beat_t noise();
     beat_t value;
@@ -632,7 +650,7 @@ module tisza_ftj_tb;
       rec.complete = up_current.beats == 4;
       rec.sent = rec.error_kind != 0 ? with_error(rec.data, rec.error_kind, rec.fsn + cycle) : rec.data;
       if (rec.error_kind == 7)
-        put_byte(rec.sent, rec.error_byte, get_byte(rec.sent, rec.error_byte) ^ rec.error_value);
+        put_errors(rec);
       for (int i = 0; i < dw_count; i++)
         if (rec.owner[i] >= 0 && rec.part[i] == 0 && !rec.replay)
           cq_writes[rec.owner[i]].start_cycle = cycle;
@@ -713,7 +731,7 @@ module tisza_ftj_tb;
       rec.complete = dn_current.beats == 4;
       rec.sent = rec.error_kind != 0 ? with_error(rec.data, rec.error_kind, rec.fsn + cycle) : rec.data;
       if (rec.error_kind == 7)
-        put_byte(rec.sent, rec.error_byte, get_byte(rec.sent, rec.error_byte) ^ rec.error_value);
+        put_errors(rec);
     end
     hrx_valid = 1;
     hrx_sof = dn_beat == 0;
@@ -2621,21 +2639,37 @@ module tisza_ftj_tb;
     check_live_entries("errors");
   endtask
 
-  // One corrected byte in the DLP of a device or host flit. Each section fails on a block that
+  // Corrected errors in the DLP of a device or host flit. Each section fails on a block that
   // takes the payload flag, the ALIGNED flag, the FSN, the ACK_VALID flag or the ACK of a corrected
   // flit from its received bytes. Every errored flit is followed by a gap, so that the early parse
-  // starts the next flit from the main state.
+  // starts the next flit from the main state. The masked FSN and ACKN sections run twice, with a
+  // mask drawn from the seed and then its complement, so that every bit of the FSN of either
+  // direction and of ACKN is flipped once.
   task automatic test_dlp();
     int numbers[$];
+    int held[$];
     int tag;
     int changed;
+    int serial;
     flit_rec rec;
     flit_rec bad;
+    logic [9:0] device_mask = 10'($urandom_range(1, 1022));
+    logic [9:0] host_mask = 10'($urandom_range(1, 1022));
+    logic [9:0] ack_mask = 10'($urandom_range(1, 1022));
+    logic [9:0] device_flipped = 0;
+    logic [9:0] host_flipped = 0;
+    logic [9:0] ack_flipped = 0;
     policy[9] = POLICY_CORRUPT;
+    policy[10] = POLICY_REORDER;
     status_value = 15'h0F0;
+    reorder_cycles = 20;
+    $display("dlp masks: device FSN %b, host FSN %b, ACKN %b, each then inverted", device_mask, host_mask,
+             ack_mask);
     configure(1);
-    fetch_commands(9, 8, numbers);
+    fetch_commands(9, 14, numbers);
     remove_from_pool(numbers);
+    fetch_commands(10, 1, held);
+    remove_from_pool(held);
 
     // Device flit whose error clears PAYLOAD
     up_pad_to(0);
@@ -2649,22 +2683,25 @@ module tisza_ftj_tb;
     up_send(1, 0, 0, 1);
     wait_idle(80);
 
-    // Device flit whose error turns its odd FSN into the FSN before it
-    if (up_next_fsn % 2 == 0)
-      up_send(1);
-    wait_idle(20);
-    void'(up_cq_write(numbers[2]));
-    rec = up_take_flit(7);
-    rec.error_byte = 237;                 // FSN bits 7:0
-    rec.error_value = 8'h01;
-    up_queue.push_back(item(rec));
-    wait_idle(20);
-    if (fsn_of(rec.sent) != (rec.fsn + 1023) % 1024)
-      fail($sformatf("dlp: the error turns device FSN %0d into %0d, not the FSN before it", rec.fsn,
-                     fsn_of(rec.sent)));
-    void'(up_cq_write(numbers[3]));
-    up_send(1, 0, 0, 1);
-    wait_idle(80);
+    // In-order device flit that is not aligned, whose error flips FSN bits, then an in-order flit
+    // that is not aligned. Read with any other FSN, the first is older or newer than expected and
+    // so is not parsed, and the second is then newer than expected.
+    for (int pass = 0; pass < loop_bound(2); pass++) begin
+      logic [9:0] mask = pass == 0 ? device_mask : ~device_mask;
+      wait_idle(20);
+      void'(up_cq_write(numbers[2 + 6 * pass]));
+      rec = up_take_flit(7, 1);
+      flip_field(rec, 237, mask);
+      up_queue.push_back(item(rec));
+      wait_idle(20);
+      if (fsn_of(rec.sent) != (rec.fsn ^ mask) || is_aligned(rec.sent) || up_expected != (rec.fsn + 1) % 1024)
+        fail($sformatf("dlp: device flit %0d is aligned, was not the expected one, or its error gives FSN %0d, not %0d",
+                       rec.fsn, fsn_of(rec.sent), rec.fsn ^ mask));
+      device_flipped |= 10'(fsn_of(rec.sent) ^ rec.fsn);
+      void'(up_cq_write(numbers[3 + 6 * pass]));
+      up_send(1, 0, 0, 1);
+      wait_idle(80);
+    end
 
     // Device flit after a bad one, whose error clears ALIGNED, then an in-order flit that is not
     // aligned. Only an aligned flit puts the block back in step after the bad one, so the flit
@@ -2716,28 +2753,29 @@ module tisza_ftj_tb;
     up_send(1);
     wait_idle(80);
 
-    // Host flit whose error turns its odd FSN into the FSN before it, carrying the SQ entries of
-    // a fetch
-    tag = up_fetch(9, 2);
-    up_pad_to(0);
-    up_send(1);
-    wait_idle(FETCH_BOUND + 8);
-    if (dn_next_fsn % 2 == 0)
-      dn_send(1);
-    dn_fetch_completion(tag);
-    rec = dn_take_flit(7);
-    rec.error_byte = 237;
-    rec.error_value = 8'h01;
-    dn_queue.push_back(item(rec));
-    wait_idle(INSERT_BOUND + 8);
-    if (fsn_of(rec.sent) != (rec.fsn + 1023) % 1024)
-      fail($sformatf("dlp: the error turns host FSN %0d into %0d, not the FSN before it", rec.fsn,
-                     fsn_of(rec.sent)));
-    foreach (fetches_by_tag[tag].commands[i])
-      void'(up_cq_write(fetches_by_tag[tag].commands[i]));
-    remove_from_pool(fetches_by_tag[tag].commands);
-    up_send(1);
-    wait_idle(80);
+    // In-order host flit that is not aligned, whose error flips FSN bits, carrying the SQ entries
+    // of a fetch. Read with any other FSN, it is not parsed.
+    for (int pass = 0; pass < loop_bound(2); pass++) begin
+      logic [9:0] mask = pass == 0 ? host_mask : ~host_mask;
+      tag = up_fetch(9, 2);
+      up_pad_to(0);
+      up_send(1);
+      wait_idle(FETCH_BOUND + 8);
+      dn_fetch_completion(tag);
+      rec = dn_take_flit(7, 1);
+      flip_field(rec, 237, mask);
+      dn_queue.push_back(item(rec));
+      wait_idle(INSERT_BOUND + 8);
+      if (fsn_of(rec.sent) != (rec.fsn ^ mask) || is_aligned(rec.sent) || dn_expected != (rec.fsn + 1) % 1024)
+        fail($sformatf("dlp: host flit %0d is aligned, was not the expected one, or its error gives FSN %0d, not %0d",
+                       rec.fsn, fsn_of(rec.sent), rec.fsn ^ mask));
+      host_flipped |= 10'(fsn_of(rec.sent) ^ rec.fsn);
+      foreach (fetches_by_tag[tag].commands[i])
+        void'(up_cq_write(fetches_by_tag[tag].commands[i]));
+      remove_from_pool(fetches_by_tag[tag].commands);
+      up_send(1);
+      wait_idle(80);
+    end
 
     // Host flit after a bad one, whose error clears ALIGNED, carrying the SQ entries of a fetch
     tag = up_fetch(9, 2);
@@ -2849,6 +2887,76 @@ module tisza_ftj_tb;
     host_ack_dirty = 1;
     up_send(1);
     wait_idle(ACK_SETTLE);
+
+    // Host flit whose error clears ACK_VALID over a flit that took a held completion, so that
+    // only the inserted entry depends on the flag
+    host_ack_ceiling = host_last_accepted;
+    up_pad_to(0);
+    serial = up_cq_write(held[0]);
+    up_send(1);
+    wait_idle(20);
+    drain_held();
+    changed = entry_fsn.exists(serial) ? entry_fsn[serial] : -1;
+    if (!cq_writes[serial].held || entry_kind[serial] != 3 || changed < 0 || live_low() != 1)
+      fail($sformatf("dlp: CQ write %0d is not the only live entry, inserted into a flit", serial));
+    host_ack_ceiling = changed;
+    rec = dn_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h04;
+    dn_queue.push_back(item(rec));
+    wait_idle(20);
+    host_ack_enable = 0;
+    if (!rec.data[8*DLP_BYTE + FLAG_ACK_VALID] || rec.sent[8*DLP_BYTE + FLAG_ACK_VALID]
+        || ackn_of(rec.data) != changed)
+      fail($sformatf("dlp: host flit %0d does not carry ACK %0d with ACK_VALID cleared by the error",
+                     rec.fsn, changed));
+    check_live_entries("dlp ACK_VALID over an inserted entry");
+    host_ack_enable = 1;
+    host_ack_ceiling = -1;
+    host_ack_dirty = 1;
+    up_send(1);
+    wait_idle(ACK_SETTLE);
+
+    // Two changed flits, then a host flit that acknowledges the first with an error that flips
+    // ACKN bits. Read with any other ACKN, the host flit frees neither entry, or both, which the
+    // live entry count shows. No ACK follows until it is read.
+    for (int pass = 0; pass < loop_bound(2); pass++) begin
+      logic [9:0] mask = pass == 0 ? ack_mask : ~ack_mask;
+      wait_idle(ACK_SETTLE);
+      host_ack_ceiling = host_last_accepted;
+      up_pad_to(0);
+      serial = up_cq_write(numbers[10 + 2 * pass]);
+      up_send(1);
+      up_pad_to(0);
+      void'(up_cq_write(numbers[11 + 2 * pass]));
+      up_send(1);
+      changed = (up_next_fsn + 1022) % 1024;
+      wait_idle(20);
+      if (live_low() != 2 || entry_kind[serial] != 2 || entry_kind[serial + 1] != 2
+          || entry_fsn[serial] != changed || entry_fsn[serial + 1] != (changed + 1) % 1024)
+        fail($sformatf("dlp: changed flits %0d and %0d are not the only live entries", changed,
+                       (changed + 1) % 1024));
+      host_ack_ceiling = changed;
+      rec = dn_take_flit(7);
+      flip_field(rec, 239, mask);
+      dn_queue.push_back(item(rec));
+      wait_idle(20);
+      host_ack_enable = 0;
+      if (!rec.data[8*DLP_BYTE + FLAG_ACK_VALID] || ackn_of(rec.data) != changed
+          || ackn_of(rec.sent) != (changed ^ mask))
+        fail($sformatf("dlp: host flit %0d does not acknowledge flit %0d with an error giving ACKN %0d",
+                       rec.fsn, changed, changed ^ mask));
+      ack_flipped |= 10'(ackn_of(rec.sent) ^ ackn_of(rec.data));
+      check_live_entries("dlp ACKN");
+      host_ack_enable = 1;
+      host_ack_ceiling = -1;
+      host_ack_dirty = 1;
+      up_send(1);
+    end
+    wait_idle(ACK_SETTLE);
+    if (device_flipped != '1 || host_flipped != '1 || ack_flipped != '1)
+      fail($sformatf("dlp: the errors flipped device FSN bits %b, host FSN bits %b and ACKN bits %b",
+                     device_flipped, host_flipped, ack_flipped));
     check_counters("dlp");
     check_live_entries("dlp");
   endtask

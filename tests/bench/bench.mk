@@ -6,9 +6,11 @@
 # last bench line of BENCH PASS, with no BENCH FAIL anywhere in the output.
 BENCH_DLP_DIR ?= build/bench_dlp
 # up_rx registers the received DLP bytes of beat 3, or only their ALIGNED or
-# ACK_VALID bit, in place of the corrected ones
+# ACK_VALID bit, or only bits 9:8 of the FSN or of ACKN, in place of the
+# corrected ones
 BENCH_DLP_CHANGES ?= tests/cases/bench/received_dlp.patch tests/cases/bench/received_aligned.patch \
-  tests/cases/bench/received_ack_valid.patch
+  tests/cases/bench/received_ack_valid.patch tests/cases/bench/received_fsn_high.patch \
+  tests/cases/bench/received_ackn_high.patch
 BENCH_DLP_TEST := dlp
 
 .PHONY: bench-dlp-control
