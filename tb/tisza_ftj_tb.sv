@@ -100,6 +100,16 @@ module tisza_ftj_tb;
     int beats;
   endclass
 
+  // TLP boundary at the end of a flit's TLP area, as a parse commits it
+  class boundary;
+    int carry;                            // DW still to come of the TLP in progress
+    bit open;                             // a header crosses the flit end
+    int offset;                           // its start DW
+    int count;                            // its DW in this flit
+    int cq_before;                        // CQ writes ahead of it in its flit, at most four
+    dw_t header[7];
+  endclass
+
   // CLOCKS
   real period_ns;
   logic pclk64 = 0;
@@ -304,6 +314,20 @@ module tisza_ftj_tb;
   int entry_kind[int];                    // 1 held, 2 corrupt, 3 inserted
   bit dn_in_step = 0;
   int dn_expected = 0;
+
+  // Early and main parse mirror. The early parse frames the received bytes and starts a gapless
+  // flit after a parsed one from its own state. The main parse frames the corrected bytes.
+  boundary main_boundary = new();
+  boundary early_boundary = new();
+  bit early_boundary_known = 1;
+  bit early_boundary_next = 0;            // the last flit was parsed
+  int last_lookup_timing = 0;             // of the last flit: 0 early parse, 1 main parse, 2 unknown
+  int lookup_free = 0;                    // first cycle in which the table can read a lookup
+  int lookup_unknown_until = -1;          // lookups offered before this cycle have no known slot
+  int flit_base;                          // cycle 0 of the flit being checked
+  bit flit_main_lookups;
+  bit flit_late_beat0;
+  bit flit_timing_unknown;
 
   // Measurements
   int up_latency_seen = -1;
@@ -1047,6 +1071,10 @@ module tisza_ftj_tb;
     bit parsed = 0;
     bit replayed = 0;
     bit changeable;
+    bit resync = 0;
+    bit early_resync;
+    int trust;
+    int fill;
     int action[int];
 
     // A corrected flit's DLP fields are read from its corrected bytes
@@ -1066,9 +1094,11 @@ module tisza_ftj_tb;
       count(UP_CORRECTED);
     if (verdict == VERDICT_BAD)
       count(UP_BAD);
+    early_resync = is_aligned(in) && (!up_in_step || seq_newer(fsn_of(in), up_expected));
     if (verdict != VERDICT_BAD && payload) begin
       if (is_aligned(decoded) && (!up_in_step || seq_newer(fsn, up_expected))) begin
         parsed = 1;
+        resync = 1;
         up_in_step = 1;
         up_expected = (fsn + 1) % 1024;
       end else if (!up_in_step || seq_newer(fsn, up_expected)) begin
@@ -1086,6 +1116,16 @@ module tisza_ftj_tb;
       foreach (rec.fetches[i])
         fetch_mirror(rec.fetches[i], rec.drive_cycle);
 
+    // A flit that the early parse started from another state has its lookups issued by the main
+    // parse and takes no held completions. Beat 0 of the gapless flit after it is looked up late.
+    trust = boundary_step(rec, in, decoded, parsed, resync, early_resync);
+    fill = !changeable ? 0 : trust;
+    flit_base = rec.drive_cycle + 1;
+    flit_main_lookups = changeable && trust == 0;
+    flit_timing_unknown = (changeable && trust < 0) || (rec.follows_gapless && last_lookup_timing == 2);
+    flit_late_beat0 = rec.follows_gapless && last_lookup_timing == 1;
+    last_lookup_timing = !changeable ? 0 : trust == 1 ? 0 : trust == 0 ? 1 : 2;
+
     // Lookups and their expected outcome
     resolve_crossing(rec, changeable, action);
     if (parsed)
@@ -1101,7 +1141,7 @@ module tisza_ftj_tb;
           fail($sformatf("corrected replay of changed flit %0d left unpoisoned", fsn));
       end
       if (changeable)
-        check_actions(rec, in, out, action);
+        check_actions(rec, in, out, action, fill);
       host_receive(out);
       return;
     end
@@ -1132,7 +1172,7 @@ module tisza_ftj_tb;
       fail($sformatf("flit %0d changed although not changeable (verdict %s, payload %b, parsed %b)",
                      fsn, verdict.name(), payload, parsed));
     end else begin
-      check_actions(rec, in, out, action);
+      check_actions(rec, in, out, action, fill);
       if (verdict_of(out) != VERDICT_CLEAN)
         fail($sformatf("changed flit %0d leaves with bad CRC or FEC", fsn));
       for (int i = DLP_BYTE; i < CRC_BYTE; i++)
@@ -1143,8 +1183,10 @@ module tisza_ftj_tb;
     host_receive(out);
   endfunction
 
-  // Compares one changeable flit with what the policies allow and what they must do.
-  function automatic void check_actions(flit_rec rec, flit_t in, flit_t out, int action[int]);
+  // Compares one changeable flit with what the policies allow and what they must do. Fill is 1
+  // when the flit must take ready held completions, 0 when it must take none, and -1 when the
+  // bench cannot tell.
+  function automatic void check_actions(flit_rec rec, flit_t in, flit_t out, int action[int], int fill);
     bit done[TLP_DW];
     int seen[int];
     int free_slots[$];
@@ -1231,6 +1273,9 @@ module tisza_ftj_tb;
         continue;
       end
       inserted_slots.push_back(s);
+      if (fill == 0)
+        fail($sformatf("flit %0d: CQ write %0d inserted in a flit that the early parse started from another state",
+                       fsn, serial));
       begin
         cq_rec cq = cq_writes[serial];
         for (int k = 0; k < loop_bound(8); k++)
@@ -1258,7 +1303,7 @@ module tisza_ftj_tb;
       end
 
     // A held completion long past its release must take a free slot.
-    if (inserted_slots.size() < 4 && inserted_slots.size() < free_slots.size())
+    if (fill == 1 && inserted_slots.size() < 4 && inserted_slots.size() < free_slots.size())
       foreach (cq_writes[serial]) begin
         cq_rec cq = cq_writes[serial];
         if (cq.held && cq.inserted == 0 && !cq.lost && cq.release_known
@@ -1368,13 +1413,23 @@ module tisza_ftj_tb;
       action[serial] = 0;
       return;
     end
-    action[serial] = lookup(cq, rec, 1);
+
+    // The key is in beat 0 and the status reaches the muxes with it, in cycle 10.
+    case (lookup_slot(flit_main_lookups || flit_late_beat0 ? 7 : 6, 8, 7))
+      1: action[serial] = lookup(cq, rec, 1);
+      0: begin
+        count(OVER_FOUR);
+        action[serial] = 0;
+      end
+      default: action[serial] = lookup_unknown(cq);
+    endcase
   endfunction
 
   function automatic void plan_lookups(flit_rec rec, bit changeable, ref int action[int]);
     int looked = 0;
     for (int i = 0; i < dw_count; i++) begin
       int serial = rec.owner[i];
+      int key_beat;
       cq_rec cq;
       if (serial < 0 || rec.part[i] != 0)
         continue;
@@ -1396,8 +1451,142 @@ module tisza_ftj_tb;
         action[serial] = 0;
         continue;
       end
-      action[serial] = lookup(cq, rec, 0);
+      key_beat = (i + 7) / 16;
+      case (lookup_slot(flit_main_lookups ? 7 + key_beat : (flit_late_beat0 && key_beat == 0) ? 7 : 6 + key_beat,
+                        8 + i / 16, 8 + i / 16))
+        1: action[serial] = lookup(cq, rec, 0);
+        0: begin
+          count(OVER_FOUR);
+          action[serial] = 0;
+        end
+        default: action[serial] = lookup_unknown(cq);
+      endcase
     end
+  endfunction
+
+  // LOOKUP TIMING
+  // Lookups are read one a cycle in DW order, each from its first cycle, and one that cannot be
+  // read by its deadline is dropped. The cycles count from the flit's cycle 0. Returns 1 for a
+  // lookup made, 0 for one dropped and -1 when the bench cannot tell. Only the flits whose
+  // lookups the main parse issues, or whose beat 0 is looked up late, are timed. In any other
+  // flit each of the first four lookups is made, and where the one-a-cycle rule disagrees, or
+  // where a crossing lookup is read in the cycle after its start beat's deadline (8 + 3 of the
+  // flit before), the slots of timed lookups that follow are not known.
+  function automatic int lookup_slot(int first, int deadline, int start_deadline);
+    int from = flit_base + first;
+    int read = from > lookup_free ? from : lookup_free;
+    bit timed = flit_main_lookups || flit_late_beat0;
+    if (flit_timing_unknown || (timed && from < lookup_unknown_until)) begin
+      if (lookup_unknown_until < flit_base + deadline + 2)
+        lookup_unknown_until = flit_base + deadline + 2;
+      return -1;
+    end
+    if (read > flit_base + deadline && timed)
+      return 0;
+    if (read > flit_base + deadline)
+      lookup_unknown_until = read + 8;
+    lookup_free = read + 1;
+    if (read > flit_base + start_deadline) begin
+      lookup_unknown_until = read + 8;
+      if (timed)
+        return -1;
+    end
+    return 1;
+  endfunction
+
+  // A lookup whose slot is not known: the bench takes the command as looked up and accepts any
+  // outcome.
+  function automatic int lookup_unknown(cq_rec cq);
+    int time_stamp;
+    forget(MATCHED);
+    forget(UNMATCHED);
+    forget(OVER_FOUR);
+    forget(TABLE_MULTI_HIT);
+    forget(STRADDLED);
+    forget(HOLD_FULL);
+    void'(table_lookup(key_of(cq.queue, cq.cid), time_stamp, 1));
+    return -1;
+  endfunction
+
+  // BOUNDARY MIRROR
+  function automatic bit is_cq_start(flit_t data, int position);
+    dw_t first = get_dw(data, position);
+    if (position + 3 >= TLP_DW || first[7:0] != TYPE_MWR || first[17:8] != 10'd4)
+      return 0;
+    return {get_dw(data, position + 3), get_dw(data, position + 2)} >> 22 == CQ_BASE >> 22;
+  endfunction
+
+  function automatic boundary frame(flit_t data, boundary start);
+    boundary state = new();
+    int position = start.carry;
+    int starts[$];
+    while (position < TLP_DW) begin
+      starts.push_back(position);
+      position += tlp_size(get_dw(data, position));
+    end
+    state.carry = position - TLP_DW;
+    if (starts.size() > 0) begin
+      int last = starts[starts.size() - 1];
+      logic [7:0] kind = get_dw(data, last)[7:0];
+      state.open = (kind == TYPE_MWR && last + 8 > TLP_DW) || (kind == TYPE_MRD && last + 4 > TLP_DW);
+      if (state.open) begin
+        state.offset = last;
+        state.count = TLP_DW - last;
+        for (int k = 0; k < state.count; k++)
+          state.header[k] = get_dw(data, last + k);
+        for (int k = 0; k < starts.size() - 1; k++)
+          if (is_cq_start(data, starts[k]) && state.cq_before < 4)
+            state.cq_before++;
+      end
+    end
+    return state;
+  endfunction
+
+  // The specification compares the boundary and the DW of an open header. Whether the count of CQ
+  // writes ahead of that header takes part is not stated, so a difference in it alone gives -1.
+  function automatic int same_boundary(boundary a, boundary b);
+    if (a.carry != b.carry || a.open != b.open)
+      return 0;
+    if (!a.open)
+      return 1;
+    if (a.offset != b.offset || a.count != b.count)
+      return 0;
+    for (int k = 0; k < a.count; k++)
+      if (a.header[k] !== b.header[k])
+        return 0;
+    return a.cq_before == b.cq_before ? 1 : -1;
+  endfunction
+
+  // Steps both parses over a checked flit. Returns 1 when the early parse started it from the
+  // state that the main parse committed, 0 when from another, and -1 when the bench cannot tell.
+  // Whether the early parse restarts an aligned flit by its received or its corrected DLP is not
+  // stated, so the early state after a flit whose two readings differ is not known.
+  function automatic int boundary_step(flit_rec rec, flit_t received, flit_t decoded, bit parsed,
+                                       bit resync, bit early_resync);
+    boundary zero = new();
+    boundary main_start;
+    boundary early_start;
+    bit known = 1;
+    int trust;
+    if (!parsed) begin
+      early_boundary_next = 0;
+      return 1;
+    end
+    main_start = resync ? zero : main_boundary;
+    if (early_resync) begin
+      early_start = zero;
+    end else if (rec.follows_gapless && early_boundary_next) begin
+      early_start = early_boundary;
+      known = early_boundary_known;
+    end else begin
+      early_start = main_boundary;
+    end
+    trust = known ? same_boundary(early_start, main_start) : -1;
+    main_boundary = frame(decoded, main_start);
+    early_boundary = frame(received, early_start);
+    early_boundary_known = known && early_resync == resync;
+    early_boundary_next = 1;
+    return trust;
   endfunction
 
   // Returns 1 when the command was in the table, -1 when the bench cannot tell.
@@ -1777,6 +1966,11 @@ module tisza_ftj_tb;
     dn_expected = 0;
     up_record.delete();
     pending_cross_serial = -1;
+    main_boundary = new();
+    early_boundary = new();
+    early_boundary_known = 1;
+    early_boundary_next = 0;
+    last_lookup_timing = 0;
     foreach (way_valid[s, w])
       way_valid[s][w] = 0;
     ready_pool = {};
@@ -3402,7 +3596,7 @@ module tisza_ftj_tb;
   endtask
 
   // EARLY FRAMING CASES
-  // These runs show faults of the early key framing and are not among the listed runs.
+  // The cases of the review of the early key framing. review_desync and review_dlp are listed runs.
   task automatic show_counters(string label, counter_t shown[$]);
     logic [31:0] value;
     string line = label;
@@ -3414,9 +3608,14 @@ module tisza_ftj_tb;
   endtask
 
   // A corrected flit whose one error sets a TLP length to 0 (1,024 DW) in the received bytes,
-  // then 20 clean flits with no gap, each with one CQ write of a corrupt-policy queue.
+  // then 20 clean flits with no gap, each with CQ writes of a corrupt-policy queue. The early parse
+  // starts flits 1 to 17 from another state. Flits 1 and 18 carry four CQ writes in beats 0 and 1,
+  // flit 3 ends with one that crosses into flit 4, and a completion held just before flit 0 is
+  // ready while the desynchronised flits pass.
   task automatic test_review_desync();
     int numbers[$];
+    int held[$];
+    int next = 1;
     flit_rec rec;
     int kind;
     int gap_at;
@@ -3425,29 +3624,45 @@ module tisza_ftj_tb;
     if (!$value$plusargs("review_gap_at=%d", gap_at))
       gap_at = -1;
     policy[9] = POLICY_CORRUPT;
+    policy[10] = POLICY_REORDER;
     status_value = 15'h0F0;
+    reorder_cycles = 24;
     configure(1);
-    fetch_commands(9, 24, numbers);
+    fetch_commands(9, 32, numbers);
     remove_from_pool(numbers);
+    fetch_commands(10, 1, held);
+    remove_from_pool(held);
 
     up_pad_to(0);
+    void'(up_cq_write(held[0]));
+    up_send(1);
     void'(up_cq_write(numbers[0]));
     rec = up_take_flit(kind);
     rec.error_byte = 1;                   // DW 0 bits 15:8, the length's low byte
     rec.error_value = 8'h04;
     up_queue.push_back(item(rec));
     for (int f = 1; f <= 20; f++) begin
-      void'(up_cq_write(numbers[f]));
+      int writes = (f == 1 || f == 18) ? 4 : 1;
+      for (int k = 0; k < writes; k++)
+        void'(up_cq_write(numbers[next++]));
+      if (f == 3) begin
+        up_pad_to(54);
+        void'(up_cq_write(numbers[next++]));
+      end
       up_send(1, f == gap_at ? 1 : 0);
     end
     wait_idle(80);
-    show_counters("review desync:", '{MATCHED, CORRUPTED, NOT_CHANGEABLE});
+    drain_held();
+    show_counters("review desync:", '{MATCHED, CORRUPTED, NOT_CHANGEABLE, OVER_FOUR, REINSERTED});
     check_counters("review desync");
+    check_live_entries("review desync");
   endtask
 
   // A CQ write crosses from clean flit O into payload flit Q, with flit P between them and no
   // gap. P carries no payload and holds the expected FSN, and one corrected error sets PAYLOAD in
-  // its received DLP byte. The same command then completes once more in a flit of its own.
+  // its received DLP byte. Q carries four more CQ writes after the crossing one's tail, which are
+  // all looked up only if the early parse starts Q from the main state. The same command then
+  // completes once more in a flit of its own.
   task automatic test_review_dlp();
     int numbers[$];
     flit_rec first;
@@ -3458,7 +3673,10 @@ module tisza_ftj_tb;
     policy[9] = POLICY_CORRUPT;
     status_value = 15'h0F0;
     configure(1);
-    fetch_commands(9, 4, numbers);
+    fetch_commands(9, 8, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
     remove_from_pool(numbers);
     show_counters("review dlp before:", '{MATCHED, STRADDLED, CORRUPTED});
 
@@ -3476,6 +3694,8 @@ module tisza_ftj_tb;
     empty.error_byte = DLP_BYTE;
     empty.error_value = 8'h01;            // PAYLOAD
     up_queue.push_back(item(empty));
+    for (int k = 4; k < 8; k++)
+      void'(up_cq_write(numbers[k]));
     up_send(1);
     wait_idle(80);
     show_counters("review dlp after the crossing write:", '{MATCHED, STRADDLED, CORRUPTED});
