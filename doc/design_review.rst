@@ -252,10 +252,11 @@ three cases failing on copies with the fixes taken out.
        two states agree again or an idle cycle comes, 17 in this case.
        Synthesis of a patched copy added 63 registers and met the clock
        by its estimate (run e1_fix_01). The specification states the
-       bound. The bench does not model the slower lookups or the skipped
-       insertions.
+       bound. The bench models the slower lookups and the skipped
+       insertions since run bench_05.
      - ``review_desync``, which fails with the fix taken out
-       (``make review-cases-control``)
+       (``make review-cases-control``) and on copies that mishandle
+       these flits (``make bench-desync-control``)
    * - E2
      - A clean flit ends with a CQ write that crosses into the next flit.
        That flit has no payload, but a corrected error sets its received

@@ -35,7 +35,7 @@ row below names the run that gave its figure (records in `runs/`).
 | completions matched per flit | 4 | 4.00 | bench `+test=workload` |
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
-| bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_05 bench check |
+| bench runs | all pass | 12 of 12 on RTL 4bc2d41 | bench check of bench_05 |
 | RTL coverage, lines and branches | 90% | 99.33%, 99.00% | signoff_05 coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_05 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
@@ -63,23 +63,26 @@ row below names the run that gave its figure (records in `runs/`).
 command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
 key framing (a listed miss) with their control, the check of the upstream
-cycle table against the RTL, the DLP control of the testbench (the run `dlp`
-must pass on the RTL and fail on each copy that reads the received
-DLP bytes, or only their ALIGNED or ACK_VALID flag), then synthesis and placement
+cycle table against the RTL, the two controls of the testbench (the run `dlp`
+must pass on the RTL and fail on each copy that reads the received DLP bytes,
+or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN, and
+`review_desync` must fail on each copy that mishandles the flits that the
+early parse started from another state), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
 of the placed netlist with its failing case. On a clean clone of commit
 a351cef, `.ci/run` ran all 16 steps in 44 min 51 s, beside sign-off checks
 of signoff_05: 15 passed, and the review cases stood as the listed miss.
-Later commits list two more bench runs and add records.
+Later commits list two more bench runs, add records and add the desync
+control of the testbench as a step, which has not been through `.ci/run`.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
 corner, routing, fill, extraction and the GDS merge), runs the whole sign-off
 command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
-with their control, the cycle table check, the DLP control of the
+with their control, the cycle table check, the two controls of the
 testbench, the feed point check, the scan shift through every
 chain and the rate switch on the final netlist, clock insertion and skew, utilization
 and the SLVT share, and the hand-off views (`make views`: abstract LEF,
@@ -103,7 +106,7 @@ findings E1, E2 and E3 of the early key framing (`doc/design_review.rst`).
 The layout route_04 and the sign-off checks of signoff_05 were made on it,
 and route_03 and the sign-off runs signoff_02 to signoff_04 on 0427b7a. The
 bench has changed since the freeze (new runs and sharper checks,
-`runs/bench_02.rst` to `runs/bench_04.rst`). Every further RTL change needs
+`runs/bench_02.rst` to `runs/bench_05.rst`). Every further RTL change needs
 a reason from a report, a review finding or a failing test, written in its
 commit message.
 
@@ -168,18 +171,31 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   glitches they could make are not judged; scan capture and changes of
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
-- The bench stops checking the straddle and match counters of a crossing CQ
-  write whose next flit is not changeable, and it does not model the later
-  lookups and the skipped insertions of a flit that the early parse started
-  from another state (the fix of E1). Its run `dlp` catches a block
-  that takes the PAYLOAD or ALIGNED flag or the FSN of a corrected flit in
-  either direction, or its ACK_VALID flag or ACK downstream, from the
-  received bytes. It flips only bit 0 of the FSN and of ACKN, so a block
-  that takes only their high bits from the received bytes is not caught, and
-  it checks a corrected ACK_VALID flag against a corrupted entry only
-  (`runs/bench_04.rst`).
+- The bench models the flits that the early parse started from another state
+  (`runs/bench_05.rst`). Their lookups are timed as the main parse issues
+  them, and so is beat 0 of the gapless flit after them, one a cycle against
+  the 8 + b deadline, and such a flit must take no held completion. It does
+  not judge these lookups and insertions where they rest on one of the open
+  details below, which no run reaches. Outside these flits it expects every
+  one of the first four lookups to be made and does not time them (E4). Its
+  run `dlp` catches a block that takes the PAYLOAD or ALIGNED flag or any bit
+  of the FSN of a corrected flit in either direction, or its ACK_VALID flag or
+  any bit of ACKN downstream, from the received bytes. A corrected ACK_VALID
+  flag that clears is checked against a corrupted and an inserted entry, and
+  one that sets against a corrupted entry only. After a crossing CQ write
+  whose gapless next flit is not changeable, the bench takes its command
+  entry as kept and stops checking `STRADDLED`, `MATCHED` and `UNMATCHED`
+  for the rest of the run.
 - Questions on the specification that the bench leaves open: trace reset
-  timing after assertion, lookup of a crossing CQ write when the next flit is
-  not changeable, a per-beat limit on SQ fetches, the insertion order of
-  entries that are ready together, and whether the write queues count among
-  the stages that must be empty before a rate switch.
+  timing after assertion, a per-beat limit on SQ fetches, the insertion order
+  of entries that are ready together, and whether the write queues count
+  among the stages that must be empty before a rate switch. A CQ write that
+  crosses from a changeable flit into a gapless next flit that is not
+  changeable is not corrupted, but the specification does not say whether its
+  lookup is made (clearing the command entry and counting `MATCHED` or
+  `UNMATCHED`) or whether it counts as `STRADDLED`. For a flit that the early
+  parse started from another state it does not say whether the count of CQ
+  writes ahead of a crossing header belongs to the compared state, whether the
+  early parse restarts an aligned flit by the received or the corrected DLP,
+  or whether a crossing lookup has until cycle 8 + 3 of the flit where it
+  starts or cycle 8 of the flit that holds its key.
