@@ -26,6 +26,14 @@ MACRO_LIBS := $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACRO_MASTERS),$(LEF_DIR)/$(m).lef)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach t,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+
+# The kit's files that every flow step reads; check-kit fails on the first
+# one missing (FLOW_HOME unset or pointing elsewhere).
+.PHONY: check-kit
+check-kit:
+	@for file in $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_LEFS) $(TECH_LEF) $(CELL_LEFS); do \
+	  [ -f "$$file" ] || { echo "missing kit file: $$file (FLOW_HOME='$(FLOW_HOME)')"; exit 1; }; \
+	done; echo "kit files present under $(PLATFORM_DIR)"
 TAP_CELL := TAPCELL_ASAP7_75t_R
 
 # Kit cells kept out of logic: weak and fractional drives, scan flops and
