@@ -14,19 +14,19 @@ modes (64 GT/s, 32 GT/s and scan shift) on one database.
 
 ![final layout, clock wires shown](runs/final.png)
 
-**Status: not signed off.** The design is routed to GDS with no router
-marker (run route_04: flow of route_03 on RTL 4bc2d41, which took in the
-fixes of the review findings E1 to E3). No whole sign-off run has ended with
-a verdict line on any routed layout of the block: the timing audit behind
-the checks clocks, sdc, constrained and exceptions takes about 2 h 15 min a
-mode here and runs two modes at a time, so a whole run needs about 6 h 15 min
-(`runs/signoff_03.rst`), and every start so far (signoff_01 to signoff_04) was
-stopped. On route_03, signoff_04 passed 20 checks, with size open as listed
-and three N/A; ir, routing, goals, record and the four audit checks did not
-report, and ir and routing had passed in signoff_02 and alone. On route_04 the checks of signoff_05 ran in
-parts (`runs/signoff_05.rst`), and the project's own checks all pass. The cell
-count stands open as a listed miss, and so does one review case (E4). Each
-row below names the run that gave its figure (records in `runs/`).
+**Status: not signed off; SIGNOFF OPEN with one listed miss.** The design
+is routed to GDS with no router marker (run route_04: flow of route_03 on
+RTL 4bc2d41, which took in the fixes of the review findings E1 to E3). The
+whole sign-off run signoff_06 (commit 15eda83, on route_04 rebuilt by
+`make final`) ended with SIGNOFF OPEN: 27 checks pass in all three modes
+and every corner, size is open as listed in `signoff/pending`, and six are
+N/A with their reasons (`runs/signoff_06.rst`). It took 4 h 20 min at seven
+jobs, with the command's idle memory paged out once so that the three
+timing audits ran side by side. The project's own checks all pass on
+route_04; one review case (E4) stands as a listed miss. Each row below
+names the run that gave its figure (records in `runs/`): the sign-off
+figures come from signoff_06 on commit 15eda83, the layout figures from
+route_04 (RTL 4bc2d41).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -35,23 +35,25 @@ row below names the run that gave its figure (records in `runs/`).
 | completions matched per flit | 4 | 4.00 | bench `+test=workload` |
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
-| bench runs | all pass | 12 of 12 on RTL 4bc2d41 | bench check of bench_05 |
-| RTL coverage, lines and branches | 90% | 99.33%, 99.00% | signoff_05 coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_05 mutants check |
-| cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,764 logic cells at synthesis, hold depth 32: **missed** | signoff_05 size check |
-| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_05 slack check |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_05 electrical check |
+| bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
+| RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
+| cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
+| setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_06 slack check |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_06 electrical check |
 | core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps | route_04 clock check (SS, no derates) |
+| clock tree items of sign-off (latency, skew, port skew, slew) | the limits | 27 of 27; latency 302.9 ps (scan_clk), skew 17.8 ps, port skew 10.2 ps, slew 29.9 ps | signoff_06 clocks check |
+| constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26, exceptions 3 of 3 (22 exceptions) | signoff_06 |
 | trace clock insertion and skew | 350 ps, 80 ps | 221.1 ps, 15.8 ps | route_04 clock check |
 | SLVT share | at most 32% | 6.89% of 192,219 instances | route_04 layout figures |
 | starting utilization | 52%, 1.5:1 | 51.9% of synthesized cells and macros, 181.4 x 272.2 um core; 56.55% after the scan swap and taps | route_04 layout figures |
 | final utilization | | 61.62% | route_04 layout figures |
 | router markers, antenna | none | 0, 0 | route_04 |
-| opens, shorts, routing rules | none | 0 of 196,569 nets open, 0 shorts, 0 violations | routing check alone on route_03 (signoff_02); not run on route_04 |
-| IR drop | at most 3% per rail | 2.60% VDD, 2.63% VSS | signoff_05 ir check on route_04 |
-| DRC, LVS | clean | DRC 3 of 3 items (signoff_05); LVS 7 of 7 on route_03 (signoff_04, metal traced, no device deck) | signoff_05, signoff_04 |
-| final netlist equal to synthesis | proof | proved | signoff_05 equiv check |
-| clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_05 crossings check |
+| opens, shorts, routing rules | none | 6 of 6 items, 0 router violations | signoff_06 routing check |
+| IR drop | at most 3% per rail | 2.60% VDD, 2.63% VSS | signoff_05 ir check; signoff_06 ir check, worst 2.63% |
+| DRC, LVS | clean | DRC 3 of 3 items; LVS 7 of 7 (metal traced, no device deck) | signoff_06 drc and lvs checks |
+| final netlist equal to synthesis | proof | proved (scan_en = 0) | signoff_06 equiv check |
+| clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_06 crossings check |
 | scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, route_04 |
 | rate switch on the final netlist (review finding R6) | no core clock pulse under 500 ps, every beat once | 18 of 18 cases, shortest pulse 500 ps | `make rate-switch`, route_04 |
 | control outputs known after each reset (four states) | none unknown | none unknown, 74 checks at both rates, RTL | `make four-state` |
@@ -72,10 +74,11 @@ with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
 of the placed netlist with its failing case. On a clean clone of commit
-a351cef, `.ci/run` ran all 16 steps in 44 min 51 s, beside sign-off checks
-of signoff_05: 15 passed, and the review cases stood as the listed miss.
-Later commits list two more bench runs, add records and add the desync
-control of the testbench as a step, which has not been through `.ci/run`.
+15eda83, `.ci/run` ran all 17 steps in 39 min 39 s, beside the whole
+sign-off run signoff_06: 16 passed, and the review cases stood as the
+listed miss. Commit d56a14f then made `.ci/run` check first that the kit's
+Liberty and LEF files are under `$FLOW_HOME` (`make check-kit`, seen to
+fail with `FLOW_HOME` unset or pointing elsewhere).
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
@@ -103,7 +106,8 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 The RTL was frozen at commit 0427b7a. One change has followed, with its
 reason in the commit message: commit 4bc2d41 took in the fixes of the review
 findings E1, E2 and E3 of the early key framing (`doc/design_review.rst`).
-The layout route_04 and the sign-off checks of signoff_05 were made on it,
+The layout route_04, the sign-off checks of signoff_05 and the whole run
+signoff_06 were made on it,
 and route_03 and the sign-off runs signoff_02 to signoff_04 on 0427b7a. The
 bench has changed since the freeze (new runs and sharper checks,
 `runs/bench_02.rst` to `runs/bench_05.rst`). Every further RTL change needs
@@ -140,19 +144,20 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   are fixed in the RTL and E5 in the bench, and E6 was corrected in the
   specification. `make review-cases-control` shows the cases of E1 to E3
   failing with the fixes taken out of copies of the RTL.
-- No whole sign-off run has ended (`runs/signoff_03.rst`). The timing audit
-  traces every one of the 3,144 ports before and after the exceptions, about
-  2 h 15 min for each of func64, func32 and shift at SS. The command runs two
-  audits at a time, because its own process holds about 27 GB and it starts
-  a run on the database only while the estimate fits in memory, so a whole
-  run takes about 6 h 15 min at seven jobs. The clocks, sdc, constrained,
-  exceptions, goals and record checks have no result on any routed layout.
-  The early sign-off run of CI judges sdc, constrained and exceptions on the
-  placed layout with ideal clocks (PASS on route_04's placement), and the
-  clock check above covers insertion and skew but not the port-register or
-  slew items of the clocks check.
+- A whole sign-off run takes 4 h 20 min here at seven jobs
+  (`runs/signoff_06.rst`), most of it in the timing audit behind the checks
+  clocks, sdc, constrained and exceptions (2 to 2 h 40 min a mode at SS).
+  The command's own process holds about 28 GB after the routing and LVS
+  checks, and it starts the audits only while its memory estimate fits, so
+  on this 47 GB machine all three run side by side only after its idle
+  memory is paged out to swap by hand (`scripts/pageout.py`, a 32 GB swap
+  area); without that a whole run takes about 6 h 15 min. `make signoff`
+  does not page.
+- The configuration lists no project faults (`[[fault]]`), so the faults
+  check is N/A; the project's failing-case patches (`tests/cases/`) run as
+  make steps, not under that check.
 - Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
-  queue's bank take limit) survive (signoff_05). Neither changes the ports,
+  queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
   since the read data is used only after an enabled read and no beat
   completes more than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in
   the new lookup path of the main parse, survived the CI trial of a351cef
