@@ -78,7 +78,9 @@ of the placed netlist with its failing case. On a clean clone of commit
 sign-off run signoff_06: 16 passed, and the review cases stood as the
 listed miss. Commit d56a14f then made `.ci/run` check first that the kit's
 Liberty and LEF files are under `$FLOW_HOME` (`make check-kit`, seen to
-fail with `FLOW_HOME` unset or pointing elsewhere).
+fail with `FLOW_HOME` unset or pointing elsewhere); a clean clone of d56a14f
+ran `.ci/run` alone in 43 min 29 s with the same result (16 passed, the
+review cases listed). Later commits change only records and the README.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
