@@ -124,6 +124,10 @@ verdict settings.corner [expr {$corner_span <= 12.0}] "ring and scan corner span
 # OUTLINE AND UTILIZATION
 set aspect [expr {$die_h / $die_w}]
 verdict outline.aspect [expr {abs($aspect - 1.5) < 0.015}] [format "die %.2f x %.2f um, height over width %.3f" $die_w $die_h $aspect]
+set fixed_w [expr {$core_width + 2 * $core_margin}]
+set fixed_h [expr {$core_height + 2 * $core_margin}]
+verdict outline.fixed [expr {abs($die_w - $fixed_w) < 0.001 && abs($die_h - $fixed_h) < 0.001 && $die_w * $die_h <= $die_area_limit}] \
+  [format "die %.3f x %.3f um (%.1f um2), fixed %.3f x %.3f um, at most %.1f um2" $die_w $die_h [expr {$die_w * $die_h}] $fixed_w $fixed_h $die_area_limit]
 set area 0.0
 set unknown {}
 dict for {name entry} $components {

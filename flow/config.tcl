@@ -1,7 +1,14 @@
 # FLOORPLAN
-set core_utilization 0.52
+set core_utilization 0.52               ;# planned start, synthesized cells and macros
 set core_aspect      1.5                ;# height over width
 set core_margin      1.08
+
+# The outline is fixed at RTL freeze, from the core that route_04 sized at the
+# planned start. A later change of the cells moves the utilization, not the
+# outline.
+set core_width       181.440
+set core_height      272.160
+set die_area_limit   50400.0            ;# um2, outline goal of the limits
 set row_height       0.27
 set site_width       0.054
 set place_site       asap7sc7p5t

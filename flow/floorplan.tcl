@@ -4,18 +4,17 @@ source $flow_scripts/setup.tcl
 source $flow_scripts/common.tcl
 
 # OUTLINE
-# Core sized from the synthesized cells plus macros at the target utilization.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
 }
-set core_width  [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
-set core_width  [snap_up $core_width [expr {$site_width * 8}]]
-set core_height [snap_up [expr {$core_width * $core_aspect}] [expr {$row_height * 8}]]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+if {$die_width * $die_height > $die_area_limit} {
+  error [format "Die %.3f x %.3f um exceeds %.1f um2" $die_width $die_height $die_area_limit]
+}
 puts [format "Floorplan: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
   $cell_area $core_width $core_height [expr {$cell_area / ($core_width * $core_height)}]]
 
