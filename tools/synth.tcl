@@ -24,6 +24,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
 # DESIGN
+# For the count by unit only: every module stays, and logic is still
+# optimised across their borders before the cells are grouped into them. The
+# CRC trees and the key framers keep their borders too, so that they are
+# counted apart.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)} {
+  set_keep_hierarchy -all -across
+  set_keep_hierarchy ftj_crc_data ftj_tlp_framer
+}
 set rtl_options [list -top $top]
 foreach assignment $parameters {
   lappend rtl_options -parameter $assignment
