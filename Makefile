@@ -277,6 +277,12 @@ depth-counts:
 	  printf "HOLD_DEPTH %s: " $$depth; grep -h "\[FLOW-040\]" $(SYNTH_DIR)/depth_$$depth/synth.log | tail -1 | sed 's/.*\] //'; \
 	done
 
+# CELL COUNTS by unit, from a synthesis of its own that keeps every module
+unit-counts:
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(SYNTH_DIR)/units SYNTH_UNITS=1 > /dev/null || exit 1
+	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/units/synth.log | tail -1 | sed 's/.*\] //'
+	@python3 scripts/unit_counts.py $(SYNTH_DIR)/units/$(DESIGN_TOP).v
+
 # PICTURES of the placed and the final layout
 picture_run = PICTURE_DEF=$(1) PICTURE_FILE=$(2) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
