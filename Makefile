@@ -301,33 +301,42 @@ ci: place check-floorplan check-floorplan-test early equivalence
 # TEST: what CI runs. The sign-off command judges the lock, the design
 # description, the testbench, its coverage and its mutants on the RTL; the
 # four-state reset check and its failing case follow, then the review cases
-# of the early key framing, a listed miss, with their control, the check of
-# the upstream cycle table with its failing case, and the two controls of the
-# bench (the run dlp against copies that read the received DLP, and
-# review_desync against copies that mishandle flits that the early parse
-# started from another state); the flow runs
-# through global placement with its own checks and the equivalence proof with
-# its failing case. A step that fails but stands as a row of its own name in
-# signoff/pending is reported as a listed miss; any other failure fails the
-# test. The last line counts the steps.
+# of the early key framing with their control, the check of the upstream
+# cycle table with its failing case, and the two controls of the bench (the
+# run dlp against copies that read the received DLP, and review_desync
+# against copies that mishandle flits that the early parse started from
+# another state); the flow runs through global placement with its own checks
+# and the equivalence proof with its failing case. The three lanes run side
+# by side ('//' in the step list, see scripts/run_steps.sh). A step that fails
+# but stands as a row of its own name in signoff/pending is reported as a
+# listed miss; any other failure fails the test. The last line counts the
+# steps.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-TEST_STEPS := function four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
-  bench-dlp-control bench-desync-control place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
+SIGNOFF_FUNCTION_JOBS ?= 8
+TEST_STEPS := function \
+  // four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
+     bench-dlp-control bench-desync-control \
+  // place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
 
-# SIGN-OFF: the flow to GDS, the whole sign-off run in every mode and corner,
-# and the project's own checks with their failing cases. The sign-off command
-# keeps its own verdict. Each mode's timing audit holds a worker for every
-# corner of that mode, so fewer than seven jobs audit the modes one at a time.
+# SIGN-OFF: the flow to GDS, then the whole sign-off run in every mode and
+# corner beside the project's own checks with their failing cases, which read
+# the same database. The sign-off command keeps its own verdict. Each mode's
+# timing audit holds a worker for every corner of that mode, so fewer than
+# seven jobs audit the modes one at a time. SIGNOFF_ARGS takes --release and
+# --record.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_STEPS := final signoff-run four-state four-state-test review-cases review-cases-control cycle-table \
-  cycle-table-test bench-dlp-control bench-desync-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
-  clock-check clock-check-test layout-figures layout-figures-test views views-test
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := final :: signoff-run \
+  // four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
+     bench-dlp-control bench-desync-control power-sources power-sources-test \
+  // scan-shift scan-shift-test rate-switch rate-switch-test clock-check clock-check-test \
+     layout-figures layout-figures-test views views-test
 
 function:
-	signoff run signoff/$(DESIGN_TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
+	signoff run signoff/$(DESIGN_TOP).toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_FUNCTION_JOBS) --out build/signoff/function
 
 signoff-run: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_TOP)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_TOP)
 
 test:
 	@MAKE="$(MAKE)" THREADS=$(THREADS) scripts/run_steps.sh build/test $(TEST_STEPS)
