@@ -65,6 +65,9 @@ set cts_max_insertion 0.350
 set cts_max_skew      0.080
 set cts_setup_margin  20                ;# ps, for routing
 set hold_margin       10                ;# ps
+# The kit's hold delay cells, barred elsewhere by the *xp* pattern, serve
+# hold repair only: one gives the delay of several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set route_adjustment   0.25

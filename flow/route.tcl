@@ -17,7 +17,9 @@ timing_report 5_1_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
