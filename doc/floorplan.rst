@@ -10,35 +10,39 @@ file macros in two half rows in the middle, where the parser, tracker and jam
 engine that read them are placed. The scripts are ``flow/floorplan.tcl`` and
 the files that it sources, with their settings in ``flow/config.tcl``.
 
-Every figure below comes from run place_03 (``runs/place_03.rst``), which
-synthesized 151,076 cells at ``HOLD_DEPTH`` 32.
+The outline is fixed. The other figures below come from run place_03
+(``runs/place_03.rst``), which synthesized 151,076 cells at ``HOLD_DEPTH``
+32, unless a row names another run.
 
 Outline
 -------
 
-The core is sized from the synthesized cell and macro area at the
-specification's starting utilization of 52%, in a rectangle 1.5 times as tall
-as it is wide. The width is rounded up to eight placement sites (0.432 um) and
-the height to eight rows (2.16 um), which is also the pitch on which the
-macros and their M4 pins line up. The die adds a 1.08 um margin on each side.
+Up to run route_04 the core was sized from the synthesized cell and macro
+area at the specification's starting utilization of 52%, in a rectangle 1.5
+times as tall as it is wide, with the width rounded up to eight placement
+sites (0.432 um) and the height to eight rows (2.16 um), the pitch on which
+the macros and their M4 pins line up. At RTL freeze we fixed the outline
+that route_04 sized this way, so that a later change of the cells moves the
+utilization and not the outline, the pins or the power grid. The die adds a
+1.08 um margin on each side and must stay within the 50,400 um2 of the
+outline goal. ``flow/floorplan.tcl`` stops on a larger die, and the floorplan
+check holds the placed die to these settings (``outline.fixed``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - cells and macros at synthesis
-     - 24,705 um2
-   * - core area at 52%
-     - 47,510 um2
-   * - core
-     - 177.984 x 267.840 um
+   * - core, fixed (``core_width``, ``core_height``)
+     - 181.440 x 272.160 um
    * - die
-     - 180.144 x 270.000 um
-   * - utilization at the floorplan
-     - 51.8%
-   * - utilization after placement and repair
-     - 58.9%
+     - 183.600 x 274.320 um, 50,365.2 um2
+   * - cells and macros at synthesis (route_04)
+     - 25,620 um2, 51.9% of the core
+   * - utilization after the scan swap and taps (route_04)
+     - 56.55%
+   * - utilization final (route_04)
+     - 61.62%
 
 Taps are placed every 25 um with endcaps at the row ends (3,126 taps and
 1,984 endcaps), and kept 1 um clear of each macro.

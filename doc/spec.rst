@@ -405,9 +405,9 @@ changeable too); delay and reorder pass it and count it as straddled.
 Hold and reinsertion
 ~~~~~~~~~~~~~~~~~~~~
 
-``HOLD_DEPTH`` entries (32, the low end of the accepted range, because the
-block is far above its planned size at every depth) record every change
-made to a flit. Each has a
+``HOLD_DEPTH`` entries (32, set at the first synthesis as the depth of the
+accepted range nearest the first estimate of the block's size) record every
+change made to a flit. Each has a
 state, the original FSN and DW offset, the reinsertion FSN and slot, the
 release time in flops, and the 256-bit CQ write in the four
 held-completion memories.
