@@ -44,6 +44,46 @@ check holds the placed die to these settings (``outline.fixed``).
    * - utilization final (route_04)
      - 61.62%
 
+Cells by unit
+-------------
+
+The plan's first estimate of about 50,000 cells did not carry the 512-bit
+data paths of the receive and transmit units. The first synthesis gave
+about three times that at every hold depth of the accepted range, and the
+specification's planned size is now 160,000 cells, corrected from that
+synthesis. We set ``HOLD_DEPTH`` to 32 there, as the depth of the range
+nearest the first estimate.
+
+The counts below come from ``make unit-counts`` on RTL 4bc2d41, a synthesis
+of its own that keeps every module, and the CRC trees and key framers with
+their borders, so that each cell belongs to one unit. That synthesis gives
+156,527 cells and 29,001 registers, against 160,294 cells and 28,956
+registers from the flat synthesis of the flow, since fewer cells are shared
+and merged across the borders. Rows that start with "of it" are part of the
+unit above them. Each receive unit holds three CRC trees (low, middle and
+tail), and the transmit unit two. The ten register file macros are not
+counted.
+
+================================= ========= =========== =========
+unit                              registers other cells     total
+================================= ========= =========== =========
+receive unit, upstream                4,074      21,738    25,812
+of it, CRC trees (three)                  0       6,677     6,677
+receive unit of the snoop             4,074      21,738    25,812
+of it, CRC trees (three)                  0       6,677     6,677
+snoop, without its receive unit       1,861      10,817    12,678
+parse with its early framer           4,758      21,534    26,292
+of it, early framer                       0       2,826     2,826
+tracker                               2,386       9,720    12,106
+jam engine                            6,280      25,248    31,528
+transmit unit                         1,345       9,767    11,112
+of it, CRC trees (two)                    0       5,739     5,739
+downstream and trace pipes            2,569          11     2,580
+ring node and registers               1,617       5,697     7,314
+clocking and top level                   37       1,256     1,293
+block                                29,001     127,526   156,527
+================================= ========= =========== =========
+
 Taps are placed every 25 um with endcaps at the row ends (3,126 taps and
 1,984 endcaps), and kept 1 um clear of each macro.
 
