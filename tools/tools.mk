@@ -32,6 +32,17 @@ sim_output = grep -v '^$(SIM_TOOL): ' $(1)
 # blocks left out, so that only delays written in the models act.
 sim_netlist_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(THREADS) --build-threads $(THREADS) > $(4) 2>&1
 
+# Gate-level run with the cell models' specify blocks, for a bench that
+# annotates its own SDF
+sim_sdf_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS) > $(4) 2>&1
+
+# Gate-level timing check failures in a simulation log, one a line: the
+# time in ticks of the bench's precision, the instance and the check
+sim_timing_failures = sed -n 's/.*timing check \$$\([a-z]*\) failed in \([^ ]*\) at tick \([0-9]*\) .*/\3 \2 \1/p' $(1)
+
+# SDF entries that matched nothing in the design, as the simulator counts them
+sim_sdf_unapplied = grep 'entries were not applied' $(1)
+
 # TOOL CHECK
 # CI calls this first, so that a missing tool fails at once by name.
 .PHONY: check-tools
