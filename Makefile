@@ -314,7 +314,7 @@ TEST_STEPS := function four-state four-state-test review-cases review-cases-cont
 # corner of that mode, so fewer than seven jobs audit the modes one at a time.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS := final signoff-run four-state four-state-test review-cases review-cases-control cycle-table \
-  cycle-table-test bench-dlp-control bench-desync-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
+  cycle-table-test bench-dlp-control bench-desync-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test rate-switch-sdf rate-switch-sdf-test \
   clock-check clock-check-test layout-figures layout-figures-test views views-test
 
 function:

@@ -113,7 +113,7 @@ rate_mux_check = grep -q '^ *OR[0-9]x[0-9]*_ASAP7_75t_[A-Z]* \\$(RATE_MUX) ' $(1
 
 rate_switch_runs = for lead in $(PCLK32_LEADS); do \
     $(call netlist_sim,$(1),$(2)/lead$$lead,rate_switch_tb,$(abspath $(RATE_SWITCH_BENCH)) +pclk32_lead_ps=$$lead); \
-    status=$$?; grep '^\(PASS\|FAIL\) \|^  [a-z]' $(2)/lead$$lead/sim.log; \
+    status=$$?; grep '^\(PASS\|FAIL\|SDF\|steady\|shortest\|beats\)[: ]\|^  [a-z]' $(2)/lead$$lead/sim.log; \
     $(call netlist_count,$(2)/lead$$lead/sim.log); \
   done
 
@@ -148,4 +148,104 @@ rate-switch-test: $(NETLIST_CELL_DIR)/models.f
 	    echo "rate-switch-test: 1 passed, 0 failed"; \
 	  else \
 	    echo "$$passed passed and $$failed failed on the changed netlist"; echo "rate-switch-test: 0 passed, 1 failed"; exit 1; \
+	  fi
+
+# RATE SWITCH WITH DELAYS
+# The same runs with the layout's gate and wire delays at SS and FF. Each
+# corner's SDF is written from the final database and its SPEF in a layout
+# session of its own, with that corner's libraries alone. The cell models
+# keep their specify blocks and get no added flop delay. A timing check that
+# fails once the bench checks (after the resets and settling) fails the run,
+# and so does an SDF entry that matches nothing. Failures during the resets
+# are only counted, since each reset release is asynchronous to its clock.
+SDF_CORNERS := ss ff
+sdf_libs_ss = $(SLOW_LIBS)
+sdf_libs_ff = $(FAST_LIBS)
+SDF_DB := $(FLOW_DIR)/6_final.odb
+SDF_SPEF := $(FLOW_DIR)/6_final.spef
+SDF_DIR := $(NETLIST_SIM_DIR)/sdf
+RATE_SWITCH_SDF_DIR := $(NETLIST_SIM_DIR)/rate_switch_sdf
+NETLIST_SDF_CELL_DIR := $(NETLIST_SIM_DIR)/cells_sdf
+
+$(NETLIST_SDF_CELL_DIR)/models.f: $(NETLIST_KIT_MODELS) tests/netlist/netlist.mk
+	@test $(words $(wildcard $(NETLIST_KIT_MODELS))) -eq 6 || { echo "cell models missing in $(NETLIST_KIT_DIR)"; exit 1; }
+	@rm -rf $(NETLIST_SDF_CELL_DIR) && mkdir -p $(NETLIST_SDF_CELL_DIR)
+	@for flavour in R L SL; do \
+	  for model in $(NETLIST_KIT_MODELS); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(NETLIST_SDF_CELL_DIR)/$${flavour}_$$(basename $$model); \
+	  done; \
+	done
+	@ls $(CURDIR)/$(NETLIST_SDF_CELL_DIR)/*.v $(addprefix $(CURDIR)/,$(NETLIST_MACRO_MODELS)) > $@
+
+# sdf_write: corner, SDF file, failing case script and the netlist it writes
+sdf_write = mkdir -p $(dir $(2)) && LOAD_DB=$(SDF_DB) FLOW_CORNER_LIBS="$(sdf_libs_$(1))" SDF_SPEF=$(SDF_SPEF) \
+  SDF_FILE=$(2) SDF_CASE=$(3) SDF_NETLIST=$(4) $(call pnr_run,$(FLOW_SCRIPTS)/sdf.tcl,$(2:.sdf=.log)) \
+  || { tail -20 $(2:.sdf=.log); exit 1; }
+
+sdf_inputs = for file in $(SDF_DB) $(SDF_SPEF); do \
+    test -s $$file || { echo "no $$file: run make final first"; echo "$(1): 0 passed, 1 failed"; exit 1; }; \
+  done
+
+# sdf_sim: netlist, SDF file, run folder. The run fails on a timing check
+# from the bench's first check on, or on an SDF entry that was not applied.
+sdf_sim = mkdir -p $(3) && \
+  { cat $(NETLIST_SDF_CELL_DIR)/models.f; printf '%s\n' $(abspath $(1) $(RATE_SWITCH_BENCH)); } > $(3)/files.f && \
+  $(call sim_sdf_run,$(3)/files.f,rate_switch_tb,$(NETLIST_SIM_SEED),$(3)/sim.log $(4) +sdf=$(abspath $(2))); \
+  status=$$?; \
+  grep '^\(PASS\|FAIL\|SDF\|steady\|shortest\|beats\|checks\)[: ]\|^  [a-z]' $(3)/sim.log; \
+  checked_from=$$(sed -n 's/^checks from \([0-9]*\) ps$$/\1/p' $(3)/sim.log); \
+  $(call sim_timing_failures,$(3)/sim.log) > $(3)/timing_checks.txt; \
+  late_checks=$$(awk -v from="$${checked_from:-0}" '$$1 >= from' $(3)/timing_checks.txt | wc -l); \
+  echo "timing checks failed: $$(wc -l < $(3)/timing_checks.txt) during the resets and settling, $$late_checks later"; \
+  if [ -z "$$checked_from" ] || [ $$late_checks -gt 0 ]; then \
+    awk -v from="$${checked_from:-0}" '$$1 >= from' $(3)/timing_checks.txt | head -5; status=1; fi; \
+  if $(call sim_sdf_unapplied,$(3)/sim.log); then status=1; fi
+
+sdf_runs = for lead in $(PCLK32_LEADS); do \
+    $(call sdf_sim,$(1),$(2),$(3)/lead$$lead,+pclk32_lead_ps=$$lead); \
+    $(call netlist_count,$(3)/lead$$lead/sim.log); \
+  done
+
+.PHONY: rate-switch-sdf rate-switch-sdf-test
+
+rate-switch-sdf: $(NETLIST_SDF_CELL_DIR)/models.f
+	@$(call netlist_input,$(NETLIST_SIM_INPUT),rate-switch-sdf)
+	@$(call sdf_inputs,rate-switch-sdf)
+	@rm -rf $(RATE_SWITCH_SDF_DIR)
+	@start=$$(date +%s); passed=0; failed=0; \
+	  for corner in $(SDF_CORNERS); do \
+	    sdf=$(SDF_DIR)/$(DESIGN_TOP)_$$corner.sdf; \
+	    if [ ! -s $$sdf ] || [ $(SDF_DB) -nt $$sdf ] || [ $(SDF_SPEF) -nt $$sdf ] || [ $(FLOW_SCRIPTS)/sdf.tcl -nt $$sdf ]; then \
+	      rm -f $$sdf; case $$corner in \
+	        ss) $(call sdf_write,ss,$(SDF_DIR)/$(DESIGN_TOP)_ss.sdf,,) ;; \
+	        ff) $(call sdf_write,ff,$(SDF_DIR)/$(DESIGN_TOP)_ff.sdf,,) ;; \
+	      esac; \
+	    fi; \
+	    echo "corner $$corner: $$sdf"; \
+	    $(call sdf_runs,$(NETLIST_SIM_INPUT),$$sdf,$(RATE_SWITCH_SDF_DIR)/$$corner); \
+	  done; \
+	  echo "$(NETLIST_SIM_INPUT) with delays at $(SDF_CORNERS), $$(( $$(date +%s) - start )) s"; \
+	  echo "rate-switch-sdf: $$passed passed, $$failed failed"; test $$failed -eq 0 && test $$passed -gt 0
+
+# The check must fail at SS on the database with the pclk32 branch gate
+# turned into an AND without latch, as at zero delay, with exactly the pulse
+# checks of every switch back to 64 GT/s.
+RATE_SWITCH_SDF_CASE := tests/cases/netlist/clock_gate_bypass.tcl
+RATE_SWITCH_SDF_MUTANT := $(NETLIST_SIM_DIR)/rate_switch_sdf_test
+
+rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
+	@$(call sdf_inputs,rate-switch-sdf-test)
+	@rm -rf $(RATE_SWITCH_SDF_MUTANT) && mkdir -p $(RATE_SWITCH_SDF_MUTANT)
+	@$(call sdf_write,ss,$(RATE_SWITCH_SDF_MUTANT)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_CASE),$(RATE_SWITCH_SDF_MUTANT)/netlist.v)
+	@$(call rate_mux_check,$(RATE_SWITCH_SDF_MUTANT)/netlist.v,rate-switch-sdf-test)
+	@grep -q '^ *AO21x1_ASAP7_75t_SL \\u_clocking/u_branch32/u_gate/u_cell ' $(RATE_SWITCH_SDF_MUTANT)/netlist.v || { \
+	  echo "the gate was not changed"; echo "rate-switch-sdf-test: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; \
+	  $(call sdf_runs,$(RATE_SWITCH_SDF_MUTANT)/netlist.v,$(RATE_SWITCH_SDF_MUTANT)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT)); \
+	  cat $(RATE_SWITCH_SDF_MUTANT)/lead*/sim.log | sed -n 's/^FAIL \([^:]*: [a-z]* check\),.*/\1/p' | sort \
+	    > $(RATE_SWITCH_SDF_MUTANT)/found.txt; \
+	  if [ $$failed -gt 0 ] && sort $(RATE_SWITCH_EXPECTED) | diff - $(RATE_SWITCH_SDF_MUTANT)/found.txt; then \
+	    echo "rate-switch-sdf-test: 1 passed, 0 failed"; \
+	  else \
+	    echo "$$passed passed and $$failed failed on the changed database"; echo "rate-switch-sdf-test: 0 passed, 1 failed"; exit 1; \
 	  fi

@@ -5,9 +5,11 @@ module rate_switch_tb;
   localparam int DOWN = 0;                // hrx to dtx
   localparam int UP = 1;                  // drx to htx
   localparam string DIRECTION_NAME[2] = '{"downstream", "upstream"};
-  localparam int CASES = 8;
+  localparam int RUNNING_CASES = 8;
+  localparam int IDLE_STARTS[3] = '{0, 3, 7};
+  localparam int CASES = RUNNING_CASES + 2 * $size(IDLE_STARTS);
   localparam real MIN_PULSE = 0.5;
-  localparam real LAUNCH_DELAY = 0.1;     // PHY clock to beat
+  localparam real PORT_DELAY = 0.1;       // beat launch after the clock that the port budgets count from
   localparam int EXTRA_CYCLES = 8;        // a PHY may start flits this long after the change
   localparam int FLITS_BEFORE = 2;
   localparam int FLITS_AFTER = 3;
@@ -29,6 +31,21 @@ module rate_switch_tb;
     int lead_ps;
     if ($value$plusargs("pclk32_lead_ps=%d", lead_ps))
       lead = lead_ps / 1000.0;
+  end
+
+  // DELAYS
+  // With +sdf=FILE the netlist takes the layout's gate and wire delays. The
+  // PHYs then launch PORT_DELAY after the core clock reaches the leaf below,
+  // as the port budgets count from the tree's mean arrival. At zero delay they
+  // launch PORT_DELAY after their own clock pin.
+  string sdf_file = "";
+  bit    annotated = 0;
+
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+      annotated = 1;
+    end
   end
 
   initial begin
@@ -96,8 +113,14 @@ module rate_switch_tb;
     .scan_clk(1'b0), .scan_en(1'b0), .scan_mode(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
   );
 
-  // The rate mux output, ahead of the core clock tree
+  // CLOCK POINTS
+  // The rate mux output ahead of the core tree, and the clock pin of the rate
+  // select register at a leaf of it
+  localparam int ROOT = 0;
+  localparam int LEAF = 1;
+  localparam string POINT_NAME[2] = '{"root", "leaf"};
   wire core_clock = dut.\u_clocking/u_core_or .Y;
+  wire leaf_clock = dut.\u_clocking/u_rate_control/select32$_DFFE_PP_ .CLK;
 
   // BEATS
   // Every beat carries its direction, its word index and a tag that counts
@@ -119,6 +142,8 @@ module rate_switch_tb;
   // still start flits for EXTRA_CYCLES cycles after the change.
   bit   traffic_on = 0;
   int   continuing = UP;
+  int   idle_start [2] = '{-1, -1};   // cycle after the change at which an idle PHY starts one flit
+  real  launch_delay = PORT_DELAY;
   bit   phy_rate32 [2] = '{default: 0};
   int   sent [2] = '{default: 0};
   int   flits_sent [2] = '{default: 0};
@@ -130,6 +155,7 @@ module rate_switch_tb;
     bit   switching = 0;
     int   since_change = 0;
     bit   rate32 = 0;
+    bit   start;
     logic seen_sel;
     logic seen_ack;
     forever begin
@@ -145,9 +171,15 @@ module rate_switch_tb;
       end else if (switching) begin
         since_change++;
       end
-      #(LAUNCH_DELAY);
+      #(launch_delay);
 
-      if (beat == 0 && (!traffic_on || (switching && !(port == continuing && since_change < EXTRA_CYCLES)))) begin
+      if (!switching)
+        start = traffic_on;
+      else if (traffic_on)
+        start = port == continuing && since_change < EXTRA_CYCLES;
+      else
+        start = since_change == idle_start[port];
+      if (beat == 0 && !start) begin
         rx_valid[port] = 0;
         rx_sof[port] = 0;
         if (switching && seen_ack === seen_sel) begin
@@ -184,8 +216,8 @@ module rate_switch_tb;
   int  received [2] = '{default: 0};
   int  expected_tag [2] = '{default: 1};
   int  pulses [CASES + 1] = '{default: 0};
-  real min_high [CASES + 1] = '{default: 1.0e9};
-  real min_low [CASES + 1] = '{default: 1.0e9};
+  real min_high [2][CASES + 1] = '{default: 1.0e9};
+  real min_low [2][CASES + 1] = '{default: 1.0e9};
   real max_low [CASES + 1] = '{default: 0.0};
 
   function automatic void case_error(check_t check, string text);
@@ -197,34 +229,60 @@ module rate_switch_tb;
   // CORE CLOCK PULSES
   // A wake-up that finds the level unchanged means the clock went there and
   // back within one time step, which counts as a pulse of zero width.
-  realtime last_edge = 0;
-  logic    last_level = 1'bx;
+  // With gate delays the rise and fall of the tree differ, so the steady
+  // 64 GT/s clock already has pulses a little under 500 ps. Each point's
+  // shortest high and low pulse before the first switch is kept, and a
+  // pulse fails under the smaller of 500 ps and that level's steady width.
+  bit      steady = 0;
+  real     steady_high [2] = '{default: 1.0e9};
+  real     steady_low [2] = '{default: 1.0e9};
+  realtime last_edge [2] = '{default: 0};
+  logic    last_level [2] = '{default: 1'bx};
 
-  always @(core_clock) begin
-    realtime width;
-    width = $realtime - last_edge;
-    if (monitoring && last_level !== 1'bx) begin
-      if ($isunknown(core_clock)) begin
-        case_error(PULSE, "core clock unknown");
+  function automatic void clock_edge(int point, logic level);
+    realtime width = $realtime - last_edge[point];
+    logic    ended = last_level[point];
+    real     limit;
+    if (ended !== 1'bx && (steady || monitoring)) begin
+      if ($isunknown(level)) begin
+        if (monitoring)
+          case_error(PULSE, $sformatf("core clock unknown at the %0s", POINT_NAME[point]));
       end else begin
-        if (core_clock === last_level) begin
+        if (level === ended) begin
           width = 0.0;
-          last_level = !core_clock;
+          ended = !level;
         end
-        pulses[case_index]++;
-        if (last_level === 1'b1 && width < min_high[case_index])
-          min_high[case_index] = width;
-        if (last_level === 1'b0 && width < min_low[case_index])
-          min_low[case_index] = width;
-        if (last_level === 1'b0 && width > max_low[case_index])
-          max_low[case_index] = width;
-        if (width < MIN_PULSE - 0.0005)
-          case_error(PULSE, $sformatf("%0s pulse of %0.0f ps", last_level ? "high" : "low", width * 1000.0));
+        if (steady && ended === 1'b1 && width < steady_high[point])
+          steady_high[point] = width;
+        if (steady && ended === 1'b0 && width < steady_low[point])
+          steady_low[point] = width;
+        if (monitoring) begin
+          if (point == ROOT)
+            pulses[case_index]++;
+          if (ended === 1'b1 && width < min_high[point][case_index])
+            min_high[point][case_index] = width;
+          if (ended === 1'b0 && width < min_low[point][case_index])
+            min_low[point][case_index] = width;
+          if (point == ROOT && ended === 1'b0 && width > max_low[case_index])
+            max_low[case_index] = width;
+          limit = ended === 1'b1 ? steady_high[point] : steady_low[point];
+          if (limit > MIN_PULSE)
+            limit = MIN_PULSE;
+          if (width < limit - 0.0005)
+            case_error(PULSE, $sformatf("%0s pulse of %0.0f ps at the %0s", ended ? "high" : "low", width * 1000.0,
+              POINT_NAME[point]));
+        end
       end
     end
-    last_edge = $realtime;
-    last_level = core_clock;
-  end
+    last_edge[point] = $realtime;
+    last_level[point] = level;
+  endfunction
+
+  always @(core_clock)
+    clock_edge(ROOT, core_clock);
+
+  always @(leaf_clock)
+    clock_edge(LEAF, leaf_clock);
 
   // OUTPUT BEATS
   // Outputs are sampled at the rate mux output, so each core clock edge with
@@ -282,8 +340,9 @@ module rate_switch_tb;
 
   // Each check that failed gets a line of its own, and the case counts once.
   function automatic void judge(int index, string name, string summary);
-    string text = $sformatf("%0d clock edges, shortest high %0.0f ps, shortest low %0.0f ps, longest low %0.1f ns, %0s",
-      pulses[index], min_high[index] * 1000.0, min_low[index] * 1000.0, max_low[index], summary);
+    string text = $sformatf({"%0d clock edges, shortest high and low %0.0f and %0.0f ps at the root, %0.0f and %0.0f ps",
+      " at the leaf, longest low %0.1f ns, %0s"}, pulses[index], min_high[ROOT][index] * 1000.0,
+      min_low[ROOT][index] * 1000.0, min_high[LEAF][index] * 1000.0, min_low[LEAF][index] * 1000.0, max_low[index], summary);
     if (errors[index][PULSE] + errors[index][BEAT] + errors[index][HANDSHAKE] == 0) begin
       $display("PASS %0s: %0s", name, text);
       passed++;
@@ -295,11 +354,20 @@ module rate_switch_tb;
     failed++;
   endfunction
 
+  // Running cases change rate_sel 300 ps after the upstream PHY launches the
+  // given beat of a flit, with one PHY still starting flits for 8 cycles.
+  // Idle cases change it with both links idle, and one PHY then starts a
+  // single flit the given number of its cycles after it sees the change.
   task automatic run_case(int index);
+    bit      idle = index >= RUNNING_CASES;
     bit      rate32 = index % 2 == 0;
     int      phase = index / 2;
-    string   name = $sformatf("%0s at beat %0d, lead %0.0f ps", rate32 ? "64->32" : "32->64", phase, lead * 1000.0);
+    int      idle_index = (index - RUNNING_CASES) / 2;
+    int      starter = (idle_index + index) % 2 == 0 ? UP : DOWN;
+    string   name;
+    string   sender;
     int      start_received [2];
+    int      start_flits;
     int      sent_at_end [2];
     realtime change_time;
     realtime ack_time;
@@ -307,18 +375,37 @@ module rate_switch_tb;
     bit      timed_out = 0;
 
     case_index = index;
-    continuing = phase % 2 == 0 ? UP : DOWN;
     start_received = received;
+    if (idle) begin
+      name = $sformatf("%0s idle, %0s PHY starts a flit at cycle %0d, lead %0.0f ps", rate32 ? "64->32" : "32->64",
+        DIRECTION_NAME[starter], IDLE_STARTS[idle_index], lead * 1000.0);
+    end else begin
+      name = $sformatf("%0s at beat %0d, lead %0.0f ps", rate32 ? "64->32" : "32->64", phase, lead * 1000.0);
+      continuing = phase % 2 == 0 ? UP : DOWN;
+    end
 
     // old rate
-    begin
-      int start_flits = flits_sent[UP];
+    if (idle) begin
+      bit late;
+      traffic_on = 0;
+      for (int direction = 0; direction < 2; direction++) begin
+        wait_or_time_out(received[direction], sent[direction], DRAIN_TIMEOUT, late);
+        if (late)
+          case_error(BEAT, $sformatf("%0s link did not go idle", DIRECTION_NAME[direction]));
+      end
+      repeat (8)
+        @(posedge pclk64);
+      idle_start[starter] = IDLE_STARTS[idle_index];
+      start_flits = flits_sent[starter];
+      @(posedge pclk64);
+    end else begin
+      start_flits = flits_sent[UP];
       while (flits_sent[UP] < start_flits + FLITS_BEFORE)
         @(beat_launched[UP]);
+      do
+        @(beat_launched[UP]);
+      while (launched_beat[UP] != phase);
     end
-    do
-      @(beat_launched[UP]);
-    while (launched_beat[UP] != phase);
     #0.3;
     rate_sel = rate32;
     change_time = $realtime;
@@ -336,6 +423,13 @@ module rate_switch_tb;
     disable fork;
     if (timed_out)
       case_error(HANDSHAKE, "rate_ack or the PHYs did not reach the new rate");
+    if (idle) begin
+      idle_start = '{default: -1};
+      if (flits_sent[starter] != start_flits + 1)
+        case_error(HANDSHAKE, $sformatf("%0s PHY started %0d flits, not one", DIRECTION_NAME[starter],
+          flits_sent[starter] - start_flits));
+      traffic_on = 1;
+    end
 
     // new rate
     if (!timed_out) begin
@@ -352,12 +446,24 @@ module rate_switch_tb;
           received[direction]));
     end
 
-    judge(index, name, $sformatf("%0d downstream and %0d upstream beats out, rate_ack after %0.1f ns, PHYs moved after %0.1f ns, %0s PHY kept sending",
+    sender = idle ? "" : $sformatf(", %0s PHY kept sending", continuing == UP ? "upstream" : "downstream");
+    judge(index, name, $sformatf("%0d downstream and %0d upstream beats out, rate_ack after %0.1f ns, PHYs moved after %0.1f ns%0s",
       received[DOWN] - start_received[DOWN], received[UP] - start_received[UP], ack_time - change_time,
-      moved_time - change_time, continuing == UP ? "upstream" : "downstream"));
+      moved_time - change_time, sender));
+  endtask
+
+  // Launch delay of the PHYs with delays: PORT_DELAY after the leaf edge
+  task automatic measure_tree();
+    realtime pin_edge;
+    @(posedge pclk64);
+    pin_edge = $realtime;
+    @(posedge leaf_clock);
+    launch_delay = $realtime - pin_edge + PORT_DELAY;
   endtask
 
   initial begin
+    real shortest [2][2];
+
     // resets
     // The ring reset is held until after the core reset ends, so that every
     // handshake flag is known.
@@ -367,8 +473,18 @@ module rate_switch_tb;
     ring_rst_n = 1;
     trace_rst_n = 1;
 
-    // Settling covers the reset synchronizers and the queue state clear.
-    #400.0;
+    // Settling covers the reset synchronizers and the queue state clear. The
+    // steady pulse widths are taken in its second half, at 64 GT/s.
+    #150.0;
+    steady = 1;
+    if (annotated)
+      measure_tree();
+    #250.0;
+    steady = 0;
+    $display("SDF %0s, PHY launch %0.0f ps after the pin clock", annotated ? sdf_file : "none", launch_delay * 1000.0);
+    $display("steady 64 GT/s pulses: high and low %0.0f and %0.0f ps at the root, %0.0f and %0.0f ps at the leaf",
+      steady_high[ROOT] * 1000.0, steady_low[ROOT] * 1000.0, steady_high[LEAF] * 1000.0, steady_low[LEAF] * 1000.0);
+    $display("checks from %0d ps", longint'($realtime * 1000.0));
     monitoring = 1;
     traffic_on = 1;
 
@@ -386,6 +502,18 @@ module rate_switch_tb;
     judge(CASES, $sformatf("drain, lead %0.0f ps", lead * 1000.0), $sformatf("%0d downstream and %0d upstream beats sent in all, %0d and %0d out",
       sent[DOWN], sent[UP], received[DOWN], received[UP]));
 
+    shortest = '{default: 1.0e9};
+    for (int index = 0; index <= CASES; index++)
+      for (int point = 0; point < 2; point++) begin
+        if (min_high[point][index] < shortest[point][1])
+          shortest[point][1] = min_high[point][index];
+        if (min_low[point][index] < shortest[point][0])
+          shortest[point][0] = min_low[point][index];
+      end
+    $display("shortest core clock pulses: high and low %0.0f and %0.0f ps at the root, %0.0f and %0.0f ps at the leaf",
+      shortest[ROOT][1] * 1000.0, shortest[ROOT][0] * 1000.0, shortest[LEAF][1] * 1000.0, shortest[LEAF][0] * 1000.0);
+    $display("beats: %0d downstream and %0d upstream sent, %0d and %0d out, each once and in order unless a beat check failed",
+      sent[DOWN], sent[UP], received[DOWN], received[UP]);
     $display("%0.1f ns simulated", $realtime);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)
