@@ -6,13 +6,15 @@
 
 # The timing groups of one pin, each as a dict of its related pin, its type,
 # whether it has an sdf_cond, and the first entry of each table (least slew
-# and load). Early delays stand in the groups that have an sdf_cond.
+# and load). Early delays stand in the groups that have an sdf_cond. Each
+# table's template and rows are kept under TABLE_template and TABLE_rows.
 proc pin_groups {file pin} {
   set in [open $file]
   set inside 0
   set groups {}
   set group {}
   set table ""
+  set text ""
   while {[gets $in line] >= 0} {
     if {[regexp {^\s*(pin|bus)\("?([^")]+)"?\)} $line -> kind name]} {
       if {$inside} {
@@ -22,6 +24,19 @@ proc pin_groups {file pin} {
       continue
     }
     if {!$inside} {
+      continue
+    }
+    if {$table ne ""} {
+      append text $line
+      if {[regexp {values\((.*)\)\s*;} $text -> quoted]} {
+        set rows {}
+        foreach {- row} [regexp -all -inline {"([^"]*)"} $quoted] {
+          lappend rows [split [string map {" " ""} $row] ,]
+        }
+        dict set group $table [lindex $rows 0 0]
+        dict set group ${table}_rows $rows
+        set table ""
+      }
       continue
     }
     if {[regexp {^\s*timing\(\)} $line]} {
@@ -35,10 +50,9 @@ proc pin_groups {file pin} {
       dict set group type $type
     } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
       dict set group early 1
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
-    } elseif {$table ne "" && [regexp {values\("\s*([-0-9.eE+]+)} $line -> value]} {
-      dict set group $table $value
-      set table ""
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(([^)]*)\)} $line -> table template]} {
+      dict set group ${table}_template $template
+      set text ""
     }
   }
   close $in
@@ -66,6 +80,10 @@ proc minimum_period {file clock} {
     }
   }
   error "$file: no minimum period of $clock"
+}
+
+if {[info script] ne $::argv0} {
+  return
 }
 
 lassign $argv port clock
