@@ -229,12 +229,16 @@ rate-switch-sdf: $(NETLIST_SDF_CELL_DIR)/models.f
 
 # The check must fail at SS on the database with the pclk32 branch gate
 # turned into an AND without latch, as at zero delay, with exactly the pulse
-# checks of every switch back to 64 GT/s.
+# checks of every switch back to 64 GT/s. It must also fail on timing checks
+# with the final database when the PHYs launch 100 ps after their clock pin
+# rather than after the tree, which moves each beat change into the capture
+# window of the PIPE input registers.
 RATE_SWITCH_SDF_CASE := tests/cases/netlist/clock_gate_bypass.tcl
 RATE_SWITCH_SDF_MUTANT := $(NETLIST_SIM_DIR)/rate_switch_sdf_test
 
 rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
 	@$(call sdf_inputs,rate-switch-sdf-test)
+	@test -s $(SDF_DIR)/$(DESIGN_TOP)_ss.sdf || { echo "run make rate-switch-sdf first"; exit 1; }
 	@rm -rf $(RATE_SWITCH_SDF_MUTANT) && mkdir -p $(RATE_SWITCH_SDF_MUTANT)
 	@$(call sdf_write,ss,$(RATE_SWITCH_SDF_MUTANT)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_CASE),$(RATE_SWITCH_SDF_MUTANT)/netlist.v)
 	@$(call rate_mux_check,$(RATE_SWITCH_SDF_MUTANT)/netlist.v,rate-switch-sdf-test)
@@ -245,7 +249,14 @@ rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
 	  cat $(RATE_SWITCH_SDF_MUTANT)/lead*/sim.log | sed -n 's/^FAIL \([^:]*: [a-z]* check\),.*/\1/p' | sort \
 	    > $(RATE_SWITCH_SDF_MUTANT)/found.txt; \
 	  if [ $$failed -gt 0 ] && sort $(RATE_SWITCH_EXPECTED) | diff - $(RATE_SWITCH_SDF_MUTANT)/found.txt; then \
-	    echo "rate-switch-sdf-test: 1 passed, 0 failed"; \
+	    test_passed=1; test_failed=0; \
 	  else \
-	    echo "$$passed passed and $$failed failed on the changed database"; echo "rate-switch-sdf-test: 0 passed, 1 failed"; exit 1; \
-	  fi
+	    echo "$$passed passed and $$failed failed on the changed database"; test_passed=0; test_failed=1; \
+	  fi; \
+	  $(call sdf_sim,$(NETLIST_SIM_INPUT),$(SDF_DIR)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT)/from_pin,+pclk32_lead_ps=0 +launch_from_pin); \
+	  if [ $$status -ne 0 ] && [ -s $(RATE_SWITCH_SDF_MUTANT)/from_pin/timing_checks.txt ]; then \
+	    test_passed=$$((test_passed + 1)); \
+	  else \
+	    echo "launching from the pin passed"; test_failed=$$((test_failed + 1)); \
+	  fi; \
+	  echo "rate-switch-sdf-test: $$test_passed passed, $$test_failed failed"; test $$test_failed -eq 0

@@ -15,6 +15,7 @@ module rate_switch_tb;
   localparam int FLITS_AFTER = 3;
   localparam real SWITCH_TIMEOUT = 2000.0;
   localparam real DRAIN_TIMEOUT = 200.0;
+  localparam real RUN_LIMIT = 10000.0;    // about four times a whole run
 
   // CLOCKS
   // pclk32 rises with every other rising edge of pclk64. With
@@ -36,8 +37,8 @@ module rate_switch_tb;
   // DELAYS
   // With +sdf=FILE the netlist takes the layout's gate and wire delays. The
   // PHYs then launch PORT_DELAY after the core clock reaches the leaf below,
-  // as the port budgets count from the tree's mean arrival. At zero delay they
-  // launch PORT_DELAY after their own clock pin.
+  // as the port budgets count from the tree's mean arrival. At zero delay, or
+  // with +launch_from_pin, they launch PORT_DELAY after their own clock pin.
   string sdf_file = "";
   bit    annotated = 0;
 
@@ -452,6 +453,15 @@ module rate_switch_tb;
       moved_time - change_time, sender));
   endtask
 
+  // A PHY that never reaches a beat phase would stall a case for good.
+  initial begin
+    #(RUN_LIMIT);
+    $display("FAIL run: not finished after %0.0f ns, in case %0d", RUN_LIMIT, case_index);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $error("rate switch did not finish");
+    $finish;
+  end
+
   // Launch delay of the PHYs with delays: PORT_DELAY after the leaf edge
   task automatic measure_tree();
     realtime pin_edge;
@@ -477,7 +487,7 @@ module rate_switch_tb;
     // steady pulse widths are taken in its second half, at 64 GT/s.
     #150.0;
     steady = 1;
-    if (annotated)
+    if (annotated && !$test$plusargs("launch_from_pin"))
       measure_tree();
     #250.0;
     steady = 0;
