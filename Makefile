@@ -62,7 +62,7 @@ include tests/review/review.mk
 include tests/bench/bench.mk
 include flow/views.mk
 
-.PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test \
+.PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test clock-insertion \
   layout-figures layout-figures-test check-floorplan check-floorplan-test \
   early ci depth-counts equivalence equivalence-test picture power-sources power-sources-test clean FORCE
 all: place
@@ -188,6 +188,27 @@ clock-check-test: $(FLOW_DIR)/4_cts.odb
 	  cat $(FLOW_DIR)/reports/clock_check_test_clocks.txt; echo "the clock check passed a skewed tree"; exit 1; fi
 	@cat $(FLOW_DIR)/reports/clock_check_test_clocks.txt
 	@grep -q '^pclk64 .* fail$$' $(FLOW_DIR)/reports/clock_check_test_clocks.txt || { echo "the late leaf was not found"; exit 1; }
+
+# CLOCK INSERTION of both trees at SS, TT and FF, for the chip's balancing.
+# Each corner is read alone, on the final database as it stands, with the
+# report and budgets of the clock check. That report times each clock in the
+# mode that the constraints give, where case analysis holds one branch gate
+# off, so each rate is read in its own mode: pclk64 and trace_clk in func64,
+# pclk32 in func32.
+insertion_run = LOAD_DB=$(FLOW_DIR)/6_final.odb FLOW_CORNER_LIBS="$(views_libs_$(1))" CLOCK_TREE_BUILT=1 \
+  TIMING_MODE=$(2) CLOCK_CHECK_STAGE=6_final_$(1)_$(2) CLOCK_CHECK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_CHECK_CASE= \
+  $(call pnr_run,$(FLOW_SCRIPTS)/clock_check.tcl,$(FLOW_DIR)/6_final_$(1)_$(2)_clock_check.log)
+INSERTION_REPORT := $(FLOW_DIR)/reports/6_final_insertion.txt
+
+clock-insertion:
+	@for file in $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef; do \
+	  test -s $$file || { echo "no $$file: run make final first"; exit 1; }; done
+	@mkdir -p $(FLOW_DIR)/reports && printf '%-6s %-10s %-6s %6s %9s %9s %7s %s\n' \
+	  corner clock tree sinks min_ps insert_ps skew_ps result > $(INSERTION_REPORT)
+	@$(foreach corner,ss tt ff,$(foreach mode,func64 func32,$(call insertion_run,$(corner),$(mode)) || exit 1;) \
+	  grep '^\(pclk64\|trace_clk\) ' $(FLOW_DIR)/reports/6_final_$(corner)_func64_clocks.txt | sed 's/^/$(corner)     /' >> $(INSERTION_REPORT); \
+	  grep '^pclk32 ' $(FLOW_DIR)/reports/6_final_$(corner)_func32_clocks.txt | sed 's/^/$(corner)     /' >> $(INSERTION_REPORT);)
+	@cat $(INSERTION_REPORT)
 
 # LAYOUT FIGURES
 # Utilization of the synthesized cells and macros that sized the core, after
