@@ -62,7 +62,7 @@ include tests/review/review.mk
 include tests/bench/bench.mk
 include flow/views.mk
 
-.PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test clock-insertion \
+.PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test clock-insertion input-hold \
   layout-figures layout-figures-test check-floorplan check-floorplan-test \
   early ci depth-counts equivalence equivalence-test picture power-sources power-sources-test clean FORCE
 all: place
@@ -209,6 +209,13 @@ clock-insertion:
 	  grep '^\(pclk64\|trace_clk\) ' $(FLOW_DIR)/reports/6_final_$(corner)_func64_clocks.txt | sed 's/^/$(corner)     /' >> $(INSERTION_REPORT); \
 	  grep '^pclk32 ' $(FLOW_DIR)/reports/6_final_$(corner)_func32_clocks.txt | sed 's/^/$(corner)     /' >> $(INSERTION_REPORT);)
 	@cat $(INSERTION_REPORT)
+
+# HOLD BUFFERS behind the input ports of the final netlist, with their area
+# and chain delay at FF from the SDF of the rate switch run
+input-hold:
+	@test -s $(SDF_DIR)/$(DESIGN_TOP)_ff.sdf || { echo "no FF SDF: run make rate-switch-sdf first"; exit 1; }
+	@$(PYTHON_EXE) scripts/input_hold.py $(FLOW_DIR)/6_final.v $(SDF_DIR)/$(DESIGN_TOP)_ff.sdf $(CELL_LEFS) \
+	  | tee $(FLOW_DIR)/reports/6_final_input_hold.txt; exit $${PIPESTATUS[0]}
 
 # LAYOUT FIGURES
 # Utilization of the synthesized cells and macros that sized the core, after
