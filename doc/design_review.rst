@@ -69,9 +69,10 @@ First review
      - serious
      - Each PHY finishes the flit in progress; the block switches with every
        buffer and stage empty.
-     - ``+test=rate``; ``make rate-switch`` on the placed netlist (switches
-       both ways at each beat phase, no core clock pulse under 500 ps, every
-       beat once; zero-delay gates, so real gate delays are not judged)
+     - ``+test=rate``; ``make rate-switch`` on the final netlist (switches
+       both ways at each beat phase and with idle links, no core clock pulse
+       under 500 ps, every beat once, zero-delay gates) and ``make
+       rate-switch-sdf`` (the same with the layout's delays at SS and FF)
    * - R7
      - One macro row across the middle did not fit and left no room for
        hold buffers.

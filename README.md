@@ -41,7 +41,7 @@ route_04 (RTL 4bc2d41).
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
 | setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_06 slack check |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_06 electrical check |
-| core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps | route_04 clock check (SS, no derates) |
+| core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps (`pclk64`); 261.8 ps, 29.2 ps (`pclk32`) | route_04 clock check (SS, no derates); `make clock-insertion` for `pclk32` |
 | clock tree items of sign-off (latency, skew, port skew, slew) | the limits | 27 of 27; latency 302.9 ps (scan_clk), skew 17.8 ps, port skew 10.2 ps, slew 29.9 ps | signoff_06 clocks check |
 | constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26, exceptions 3 of 3 (22 exceptions) | signoff_06 |
 | trace clock insertion and skew | 350 ps, 80 ps | 221.1 ps, 15.8 ps | route_04 clock check |
@@ -55,7 +55,8 @@ route_04 (RTL 4bc2d41).
 | final netlist equal to synthesis | proof | proved (scan_en = 0) | signoff_06 equiv check |
 | clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_06 crossings check |
 | scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, route_04 |
-| rate switch on the final netlist (review finding R6) | no core clock pulse under 500 ps, every beat once | 18 of 18 cases, shortest pulse 500 ps | `make rate-switch`, route_04 |
+| rate switch on the final netlist (review finding R6) | no core clock pulse under 500 ps, every beat once | 30 of 30 cases at zero delay, shortest pulse 500 ps; 60 of 60 with SS and FF delays, no pulse shorter than the steady 64 GT/s clock's (469 ps low at a leaf at SS); every beat once | `make rate-switch`, `make rate-switch-sdf`, route_04 |
+| hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 0.67 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, route_04 |
 | control outputs known after each reset (four states) | none unknown | none unknown, 74 checks at both rates, RTL | `make four-state` |
 | review cases of the early key framing | all pass | 3 of 4: **missed** (`review_pack`, E4) | `make review-cases` |
 
@@ -89,10 +90,14 @@ command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
 with their control, the cycle table check, the two controls of the
 testbench, the feed point check, the scan shift through every
-chain and the rate switch on the final netlist, clock insertion and skew, utilization
+chain and the rate switch on the final netlist, at zero delay and with the
+layout's SDF at SS and FF, clock insertion and skew, utilization
 and the SLVT share, and the hand-off views (`make views`: abstract LEF,
 Liberty at SS, TT and FF for both rates, netlist, SPEF, GDS and the SDC of
-each mode). A step that fails but stands in `signoff/pending` under its own
+each mode, each loaded alone and checked against the database and the pin
+order). `make clock-insertion` and `make input-hold` give the tree
+insertion at every corner and the hold buffers behind the input ports for
+`doc/integration.rst`. A step that fails but stands in `signoff/pending` under its own
 name is counted as a listed miss. Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make picture`, `make model` (protocol models,
 outside CI).
@@ -167,15 +172,23 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
-- After the clock tree, hold repair puts about 5,600 buffers on the PIPE
-  input ports, because their minimum delay outside is 0 from the mean clock
-  arrival.
+- After the clock tree, hold repair puts 4,053 buffers on the PIPE receive
+  data and 2,053 on the trace inputs (`make input-hold`, route_04), because
+  their minimum delay outside is 0 from the mean clock arrival.
+- The clock check times each clock in the `func64` constraints, where case
+  analysis holds the `pclk32` branch gate off, so its `pclk32` line repeats
+  the `pclk64` tree. `make clock-insertion` reads `pclk32` in `func32`
+  (261.8 ps, 29.2 ps at SS); the check itself is unchanged.
+- With gate delays the steady 64 GT/s core clock has low phases of 469 ps
+  (SS) and 481 ps (FF) at a leaf, from the tree's unequal rise and fall, so
+  the specification's 500 ps holds only at zero delay. The check with delays
+  holds switch pulses to the steady clock's own widths.
 - The limits name an optional `core_clk` that matches no clock (the SDC makes
   no generated clock). `rate_sel` matches the PIPE entry (`rate_*`) while the
   specification calls it asynchronous: its budget is taken against `pclk64`
   at both rates so that the 1 ns crossing bound can hold (`doc/constraints.rst`).
-- The netlist simulations use zero-delay gates, so real gate delays and the
-  glitches they could make are not judged; scan capture and changes of
+- The scan shift simulation uses zero-delay gates; the rate switch also runs
+  with the layout's SDF at SS and FF. Scan capture and changes of
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
 - The bench models the flits that the early parse started from another state
