@@ -12,3 +12,9 @@ proc tool_cts_options {max_skew} {
 proc tool_abstract_options {edge_band} {
   return [list -edge_detail $edge_band]
 }
+
+# Set and reset arcs that the timer leaves out of timing still get their
+# delays in the SDF, rather than zero.
+proc tool_sdf_options {} {
+  return -compute_unused_arcs
+}
