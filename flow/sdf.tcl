@@ -23,5 +23,12 @@ if {[info exists ::env(SDF_CASE)] && $::env(SDF_CASE) ne ""} {
 read_spef $::env(SDF_SPEF)
 
 # DELAYS
-# Set and reset arcs that the timer leaves out still get their delays.
-write_sdf -divider / -digits 4 -compute_unused_arcs $::env(SDF_FILE)
+# Options of the layout tool that OpenROAD lacks come from the tool layer's
+# hooks, and are empty without them.
+proc tool_sdf_options {} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+write_sdf -divider / -digits 4 {*}[tool_sdf_options] $::env(SDF_FILE)
