@@ -106,8 +106,8 @@ is asynchronous to the core and feeds only the two trace stages,
 
 The table gives the insertion from the clock pin to the registers and macro
 clock pins of each tree, with the specification's driving cell
-(``BUFx4_ASAP7_75t_R``) on the pin, each rate in its own mode and each corner
-read alone (``make clock-insertion``, route_04). The chip balances the PHYs'
+(``BUFx4_ASAP7_75t_R``) on the pin and without derates, each rate in its own
+mode and each corner read alone (``make clock-insertion``, route_04). The chip balances the PHYs'
 and the trace neighbours' clocks against these figures. The port budgets
 count from the mean arrival at the registers, which lies between the two
 columns.
