@@ -296,17 +296,18 @@ ci: place check-floorplan check-floorplan-test early equivalence
 # description, the testbench, its coverage and its mutants on the RTL; the
 # four-state reset check and its failing case follow, then the review cases
 # of the early key framing, a listed miss, with their control, the check of
-# the upstream cycle table with its failing case, and the two controls of the
-# bench (the run dlp against copies that read the received DLP, and
+# the upstream cycle table with its failing case, and the three controls of
+# the bench (the run dlp against copies that read the received DLP,
 # review_desync against copies that mishandle flits that the early parse
-# started from another state); the flow runs
+# started from another state, and replay_corrupt, a run outside the design
+# description, against copies that lose a replayed corruption); the flow runs
 # through global placement with its own checks and the equivalence proof with
 # its failing case. A step that fails but stands as a row of its own name in
 # signoff/pending is reported as a listed miss; any other failure fails the
 # test. The last line counts the steps.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_STEPS := function four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
-  bench-dlp-control bench-desync-control place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
+  bench-dlp-control bench-desync-control bench-replay-control place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
 
 # SIGN-OFF: the flow to GDS, the whole sign-off run in every mode and corner,
 # and the project's own checks with their failing cases. The sign-off command
@@ -314,7 +315,7 @@ TEST_STEPS := function four-state four-state-test review-cases review-cases-cont
 # corner of that mode, so fewer than seven jobs audit the modes one at a time.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS := final signoff-run four-state four-state-test review-cases review-cases-control cycle-table \
-  cycle-table-test bench-dlp-control bench-desync-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
+  cycle-table-test bench-dlp-control bench-desync-control bench-replay-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
   clock-check clock-check-test layout-figures layout-figures-test views views-test
 
 function:

@@ -174,6 +174,21 @@ Second review
        changes. The block waits for 16 cycles without a valid beat and for
        every stage to empty.
      - ``+test=rate``
+   * - S6
+     - A completion on a corrupting queue is corrupted, and the host rejects
+       its flit. Its lookup has already cleared the command entry, so a
+       replayed copy that looked it up again would miss and reach the host
+       with the device's status, or would take the entry of a later command
+       with the same key.
+     - serious
+     - The CORRUPT entry keeps the FSN and DW offset until an ACK covers
+       that flit. A clean replayed copy repeats the corruption from the
+       entry with no lookup, whatever the policy is by then, and a
+       corrected copy is poisoned so that the host asks again.
+     - ``+test=replay_corrupt``, a run beyond the twelve of the design
+       description (``make bench-replay-control``), which also fails on
+       copies that drop the repeated corruption, free the entry one flit
+       early or free it at a corrected copy
 
 Found by the protocol models
 ----------------------------

@@ -452,6 +452,10 @@ A good payload flit older than the expected number is a replayed copy.
   kept.
 - Bad copy, or no recorded change: it passes unchanged.
 
+A replayed copy is not parsed, so it makes no lookup. Its changes come from
+the entries alone, even where the command entry is gone or the queue's policy
+has changed since.
+
 Transmit
 ~~~~~~~~
 

@@ -300,6 +300,7 @@ module tisza_ftj_tb;
   bit go_back_n = 1;
   int device_nak_seen = -1;
   int replay_error[int];
+  int host_link_errors[int];              // FSN to copies that reach the host damaged
 
   // Upstream mirror of the block's sequence state
   bit up_in_step = 0;
@@ -977,6 +978,12 @@ module tisza_ftj_tb;
     flit_t corrected;
     int corrections;
     int fsn;
+    fsn = fsn_of(flit);
+    if (is_payload(flit) && host_link_errors.exists(fsn)) begin
+      flit = with_error(flit, 2, 0);
+      if (--host_link_errors[fsn] == 0)
+        host_link_errors.delete(fsn);
+    end
     if (receive(flit, corrected, corrections) == VERDICT_BAD) begin
       if (host_expected >= 0)
         host_want_replay();
@@ -2723,6 +2730,88 @@ module tisza_ftj_tb;
     check_live_entries("replay");
   endtask
 
+  // A corrupted CQ write at DW 0 of flit F and one that crosses from F into G, whose status is
+  // corrupted in G, with a passed one between them. F reaches the host damaged. Before the host's
+  // NAK goes out, the queue's policy turns to pass and both keys are fetched again. The replays
+  // of F and G then come corrected once each and clean otherwise: the clean copies must carry the
+  // corrupted status from their entries, and the keys must stay in the table for their second
+  // completions.
+  task automatic test_replay_corrupt();
+    int numbers[$];
+    int passed[$];
+    int again[$];
+    int first;
+    int tag;
+    policy[6] = POLICY_CORRUPT;
+    status_value = 15'h2A5;
+    configure(1);
+    fetch_commands(6, 2, numbers);
+    remove_from_pool(numbers);
+    fetch_commands(8, 1, passed);
+    remove_from_pool(passed);
+    show_counters("replay corrupt before:", '{MATCHED, UNMATCHED, CORRUPTED});
+
+    // First copies, ACK and NAK held back
+    host_ack_enable = 0;
+    up_pad_to(0);
+    void'(up_cq_write(numbers[0]));
+    void'(up_cq_write(passed[0]));
+    up_pad_to(54);
+    void'(up_cq_write(numbers[1]));
+    up_send(1);
+    first = (up_next_fsn + 1023) % 1024;
+    host_link_errors[first] = 1;
+    up_send(1);
+    wait_idle(40);
+
+    // Pass policy, and the two keys back in the table
+    ring_write(ADDR_POLICY + 16'(4 * 6), POLICY_PASS);
+    policy[6] = POLICY_PASS;
+    tag = up_fetch(6, 2);
+    again = fetches_by_tag[tag].commands;
+    commands[again[0]].cid = commands[numbers[0]].cid;
+    commands[again[1]].cid = commands[numbers[1]].cid;
+    fetch_waiting.push_back(tag);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(FETCH_BOUND + 8);
+    while (fetch_waiting.size() > 0) begin
+      dn_feed(0);
+      wait_idle(2);
+    end
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(again);
+    show_counters("replay corrupt after the first copies:", '{MATCHED, UNMATCHED, CORRUPTED});
+
+    // NAK: F comes corrected and is poisoned, G is corrupted again
+    replay_error[first] = 1;
+    host_ack_enable = 1;
+    host_ack_dirty = 1;
+    wait_idle(60);
+
+    // Device replay timer: F clean and corrupted again, G corrected and poisoned, then the NAK
+    // of G brings G clean
+    replay_error[(first + 1) % 1024] = 1;
+    device_replay(first, seq_diff(up_next_fsn, first));
+    wait_idle(ACK_SETTLE + 40);
+    show_counters("replay corrupt after the replays:", '{MATCHED, UNMATCHED, CORRUPTED, REPLAYS_REPEATED,
+                                                         POISONED});
+    if (host_link_errors.size() != 0 || expected[REPLAYS_REPEATED] != 3 || expected[POISONED] != 2)
+      fail($sformatf("replay corrupt: %0d clean copies repeated and %0d poisoned where the replays give 3 and 2",
+                     expected[REPLAYS_REPEATED], expected[POISONED]));
+    check_counters("replay corrupt replays");
+
+    // Second completions of both keys
+    up_pad_to(0);
+    void'(up_cq_write(again[0]));
+    void'(up_cq_write(again[1]));
+    up_send(1, 4);
+    wait_idle(ACK_SETTLE + 40);
+    show_counters("replay corrupt after the second completions:", '{MATCHED, UNMATCHED, CORRUPTED});
+    check_counters("replay corrupt");
+    check_live_entries("replay corrupt");
+  endtask
+
   task automatic test_errors();
     int numbers[$];
     int data_tag;
@@ -3773,6 +3862,7 @@ module tisza_ftj_tb;
       "resets": test_resets();
       "rate": test_rate();
       "replay": test_replay();
+      "replay_corrupt": test_replay_corrupt();
       "errors": test_errors();
       "table": test_table();
       "straddle": test_straddle();

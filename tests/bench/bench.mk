@@ -45,7 +45,17 @@ BENCH_DESYNC_DIR ?= build/bench_desync
 BENCH_DESYNC_CHANGES ?= tests/cases/bench/desync_fill.patch tests/cases/bench/desync_early_issue.patch \
   tests/cases/bench/desync_main_wait.patch
 
-.PHONY: bench-dlp-control bench-desync-control
+# REPLAYED CORRUPTIONS
+# The design description already holds twelve runs, the most that it may, so
+# the run replay_corrupt is made here alone. It must catch a block whose clean
+# replayed copies do not repeat their corruptions, one that frees a CORRUPT
+# entry at the acknowledgement of the flit before its own, and one whose
+# corrected replayed copy frees the CORRUPT entries of its flit.
+BENCH_REPLAY_DIR ?= build/bench_replay
+BENCH_REPLAY_CHANGES ?= tests/cases/bench/replay_corrupt_dropped.patch tests/cases/bench/corrupt_freed_early.patch \
+  tests/cases/bench/corrupt_cancelled.patch
+
+.PHONY: bench-dlp-control bench-desync-control bench-replay-control
 
 bench-dlp-control:
 	$(review_inputs)
@@ -56,3 +66,8 @@ bench-desync-control:
 	$(review_inputs)
 	$(if $(strip $(BENCH_DESYNC_CHANGES)),,$(error No changes in BENCH_DESYNC_CHANGES))
 	@$(call bench_control,$(BENCH_DESYNC_DIR),review_desync,$(BENCH_DESYNC_CHANGES),bench-desync-control)
+
+bench-replay-control:
+	$(review_inputs)
+	$(if $(strip $(BENCH_REPLAY_CHANGES)),,$(error No changes in BENCH_REPLAY_CHANGES))
+	@$(call bench_control,$(BENCH_REPLAY_DIR),replay_corrupt,$(BENCH_REPLAY_CHANGES),bench-replay-control)

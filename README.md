@@ -36,6 +36,7 @@ route_04 (RTL 4bc2d41).
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
+| replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass: 3 clean copies repeated, 2 corrected copies poisoned, both keys still in the table | `make bench-replay-control` (run bench_06) |
 | RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
@@ -65,11 +66,13 @@ route_04 (RTL 4bc2d41).
 command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
 key framing (a listed miss) with their control, the check of the upstream
-cycle table against the RTL, the two controls of the testbench (the run `dlp`
-must pass on the RTL and fail on each copy that reads the received DLP bytes,
-or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN, and
-`review_desync` must fail on each copy that mishandles the flits that the
-early parse started from another state), then synthesis and placement
+cycle table against the RTL, the three controls of the testbench (the run
+`dlp` must pass on the RTL and fail on each copy that reads the received DLP
+bytes, or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or
+ACKN, `review_desync` must fail on each copy that mishandles the flits that
+the early parse started from another state, and `replay_corrupt`, a run that
+the design description has no room for, must pass on the RTL and fail on each
+copy that loses a corruption on a replayed copy), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
@@ -80,14 +83,17 @@ listed miss. Commit d56a14f then made `.ci/run` check first that the kit's
 Liberty and LEF files are under `$FLOW_HOME` (`make check-kit`, seen to
 fail with `FLOW_HOME` unset or pointing elsewhere); a clean clone of d56a14f
 ran `.ci/run` alone in 43 min 29 s with the same result (16 passed, the
-review cases listed). Later commits change only records and the README.
+review cases listed). Later commits change records and the README, and
+since commit 8d4842a the sign-off configuration, the failing-case patches,
+the bench and the steps of `make test` (`runs/bench_06.rst`); `.ci/run` has
+not been run on them.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
 corner, routing, fill, extraction and the GDS merge), runs the whole sign-off
 command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
-with their control, the cycle table check, the two controls of the
+with their control, the cycle table check, the three controls of the
 testbench, the feed point check, the scan shift through every
 chain and the rate switch on the final netlist, clock insertion and skew, utilization
 and the SLVT share, and the hand-off views (`make views`: abstract LEF,
