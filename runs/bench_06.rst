@@ -50,3 +50,31 @@ The run ``replay`` also fails on all three copies. No copy makes a lookup for a
 replayed flit, because no small change of the RTL does, so only the counters
 above show that none is made. The run is not part of the sign-off command's
 bench, coverage and mutant checks.
+
+Mutant 25
+---------
+
+Mutant 25 ties the read enable of the queue state register file to 1. We
+wrote it as a change of ``up_jam.sv`` (the enable of ``u_qstate`` set to
+``1'b1``) and ran it in the simulator, which has four states:
+
+- every run of the design description, ``review_tail`` and ``replay_corrupt``:
+  all pass on the RTL and on the copy;
+- the same runs with a register file model that returns unknown data when the
+  read is not enabled, as the kit's behavioural model of
+  ``fakeregfile_64x64`` does (a single-port model with other pins than its
+  LEF): all pass on both;
+- the four-state check at both rates on the copy, with either model, and on
+  the RTL with the second: 37 passed, 0 failed, each;
+- a probe, not kept, that read a queue state word soon after each of six
+  core resets of 4 to 9 cycles (the ring frame alone takes 80 cycles, so
+  these reads may all come after the 64-cycle clear), swept a read across doorbell writes to the
+  same word at 260 offsets (the read came after both writes up to offset 83,
+  between them at 84 and ahead of them from 85 on) and read four words back
+  at the end. The 274 words read were the same on the RTL and on the copy,
+  with either model.
+
+The jam engine uses the read data only in the cycle after an enabled read,
+and the mutant reads the same word at that edge, so no port can show it. Only
+the power of the extra reads differs. The README lists it as a weakness. The
+sign-off command's mutant check was not run again.

@@ -164,12 +164,26 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
 - The configuration lists no project faults (`[[fault]]`), so the faults
   check is N/A; the project's failing-case patches (`tests/cases/`) run as
   make steps, not under that check.
-- Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
-  queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
-  since the read data is used only after an enabled read and no beat
-  completes more than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in
-  the new lookup path of the main parse, survived the CI trial of a351cef
-  and is caught since `review_desync` and `review_dlp` are listed runs.
+- Mutants 25 and 98 survive (signoff_05, signoff_06). Mutant 98, the fetch
+  queue's bank take limit, changes no port, because no beat completes more
+  than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in the new lookup
+  path of the main parse, survived the CI trial of a351cef and is caught
+  since `review_desync` and `review_dlp` are listed runs.
+- Mutant 25 holds the read enable of the queue state register file at 1, and
+  no port can show it. The jam engine takes the read data only in the cycle
+  after an enabled read, and in that cycle the word is the same with the
+  mutant, because a read and a write of one word at one edge give the old
+  word either way. We ran the twelve runs of the design description,
+  `review_tail`, `replay_corrupt` and the four-state check on a copy with the
+  enable tied high, with our register file model and with one that returns
+  unknown data when the read is not enabled. We also ran a probe that read
+  queue state words soon after six core resets and swept a read across
+  doorbell writes to the same word at 260 offsets. Every run passed on
+  both copies, and the 274 words read were the same (`runs/bench_06.rst`).
+  Only power differs, which the mutant check does not judge. The sign-off
+  command sets such a mutant aside only for macros with the pin names of
+  fakeram, OpenRAM or IHP, and the kit's register files have other pin
+  names, so 25 stays a survivor.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
