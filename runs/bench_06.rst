@@ -51,6 +51,54 @@ replayed flit, because no small change of the RTL does, so only the counters
 above show that none is made. The run is not part of the sign-off command's
 bench, coverage and mutant checks.
 
+Project faults
+--------------
+
+Commit 8d4842a lists twelve faults in the sign-off configuration, so that the
+faults check no longer stands N/A. Eleven are patches of the RTL that must
+fail the bench check: the reverse of the kept fixes of E1 and of E2 and E3
+(``tests/cases/review/without_e1_fix.patch`` and
+``without_e2_e3_fix.patch``), the three copies of the desync control, the
+five of the DLP control, and ``tests/cases/clock/rate_handshake.patch``, in
+which a core clock branch turns on without seeing the other branch off. The
+twelfth plants the reset case of the downstream pipe and runs ``make
+four-state``. Every patch now opens with the line that the check asks for, and
+each applies to RTL 4bc2d41 with no fuzz. The make controls apply them as
+before (``bench-dlp-control`` 6 of 6, ``bench-desync-control`` 4 of 4,
+``four-state-test`` 1 of 1, ``review-cases-control`` 8 of 8).
+
+``signoff run signoff/tisza_ftj.toml --only faults --out build/signoff/faults
+-j 4`` on commit 8d4842a::
+
+  PASS  faults       12 of 12 items passed, 7598 s
+
+=========================== ===================================================
+fault                       caught by
+=========================== ===================================================
+without_e1_fix              ``review_desync``, 44 errors
+without_e2_e3_fix           ``review_dlp``, 5 errors
+desync_fill                 ``review_desync``, 2 errors
+desync_early_issue          ``review_desync``, 3 errors
+desync_main_wait            ``review_desync``, 6 errors
+received_dlp                ``dlp``, 42 errors, and ``review_dlp``
+received_aligned            ``dlp``, 12 errors
+received_ack_valid          ``dlp``, 2 errors
+received_fsn_high           ``dlp``, 19 errors
+received_ackn_high          ``dlp``, 1 error
+rate_handshake              ``rate``, 1 error
+dn_pipe_started_reset       ``make four-state``: ``FAIL power-up: dtx_valid unknown``
+=========================== ===================================================
+
+The rate handshake case is caught by its effect on ``rate_ack`` in a core
+reset (``rate_ack does not show the running rate in core reset``), not by a
+short clock pulse, which only the netlist rate switch judges. The error counts
+of ``received_fsn_high`` and ``received_ackn_high`` differ from those of the
+DLP control in our simulator (14 and 2). The sign-off command runs the bench
+in another simulator, and we did not look further. The check builds the bench once for every
+bench fault and once clean, each build about 31 minutes here, and took 368
+CPU minutes. The failing cases of the netlist and the layout were not listed,
+because each needs a built layout.
+
 Mutant 25
 ---------
 

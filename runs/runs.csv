@@ -19,3 +19,4 @@ signoff_04,0427b7a,whole sign-off run (-j 7) on route_03 stopped after 2 h 5 min
 route_04,4bc2d41,GDS,44.3,0.0,7.2,0 (377 edges over the adjusted capacity),0,30427.5,198887,RTL with the fixes of review findings E1 to E3; flow of route_03; SLVT 6.89%; utilization 61.62%; own checks pass (see route_04.rst); area and instances at global route after repair
 signoff_05,4bc2d41,sign-off checks in parts (--only) on route_04,,,,,,,,see signoff_05.rst; no whole run
 signoff_06,4bc2d41,whole sign-off run (-j 7 --record) on route_04 rebuilt by make final (commit 15eda83),44.3,0.0,7.2,,0,,,SIGNOFF OPEN: 27 checks PASS; size OPEN (listed); 6 N/A; worst setup 51.2 ps and hold 5.4 ps over every mode and corner; lines 99.79% and branches 99.57%; 4 h 20 min (see signoff_06.rst)
+bench_06,4bc2d41,RTL bench,,,,,,,,bench of 7f19123: the new run replay_corrupt (review case S6) passes and fails on 3 copies (make bench-replay-control); faults check on 8d4842a PASS with 12 of 12 caught in 7598 s at four jobs; mutant 25 shows at no port (see bench_06.rst)

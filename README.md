@@ -37,6 +37,7 @@ route_04 (RTL 4bc2d41).
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
 | replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass: 3 clean copies repeated, 2 corrected copies poisoned, both keys still in the table | `make bench-replay-control` (run bench_06) |
+| project faults of the RTL | each caught | 12 of 12 | faults check on 8d4842a (run bench_06) |
 | RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
@@ -161,9 +162,18 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   memory is paged out to swap by hand (`scripts/pageout.py`, a 32 GB swap
   area); without that a whole run takes about 6 h 15 min. `make signoff`
   does not page.
-- The configuration lists no project faults (`[[fault]]`), so the faults
-  check is N/A; the project's failing-case patches (`tests/cases/`) run as
-  make steps, not under that check.
+- The faults check judges the twelve project faults of the RTL
+  (`[[fault]]` in `signoff/tisza_ftj.toml`), and it passed with all twelve
+  caught (run bench_06): the fixes of E1 and of E2 and E3 taken out, the three
+  copies that mishandle flits started from another state, the five that read
+  the received DLP and a core clock branch that does not wait for the other
+  each fail a bench run, and the reset case of the downstream pipe fails the
+  four-state check. Each bench fault builds the bench again, so the check
+  took 2 h 7 min at four jobs here. The failing cases of the netlist and the
+  layout (rate switch, scan shift, clock check, figures, floorplan, feed
+  points, equivalence) need a built layout and stay make steps only, and so
+  do the copies of `make bench-replay-control`, whose run is not in the
+  design description.
 - Mutants 25 and 98 survive (signoff_05, signoff_06). Mutant 98, the fetch
   queue's bank take limit, changes no port, because no beat completes more
   than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in the new lookup
