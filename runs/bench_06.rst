@@ -49,7 +49,10 @@ against three copies of the RTL in ``tests/cases/bench/``::
 The run ``replay`` also fails on all three copies. No copy makes a lookup for a
 replayed flit, because no small change of the RTL does, so only the counters
 above show that none is made. The run is not part of the sign-off command's
-bench, coverage and mutant checks.
+bench, coverage and mutant checks. Those checks' runs take no damaged flit,
+and ``signoff run signoff/tisza_ftj.toml --only bench`` on the bench of
+commit 7f19123 gave ``PASS bench 19 of 19 items passed, 2332 s``. Coverage and
+mutants were not run again.
 
 Project faults
 --------------
