@@ -36,9 +36,11 @@ Every counter and the live entry count are compared at the end, and the run
 fails unless the replays repeated three clean copies and poisoned two. That
 check was seen to fail on a scratch copy of the bench without the link error
 (``replay corrupt: 0 clean copies repeated and 0 poisoned where the replays
-give 3 and 2``). The run passed with the seed plusargs 1 to 8. The design description already lists twelve
-runs, the most that it may, so ``make bench-replay-control`` runs it alone and
-against three copies of the RTL in ``tests/cases/bench/``::
+give 3 and 2``). The run passed with the seed plusargs 1 to 8.
+
+The design description already lists twelve runs, the most that it may, so
+``make bench-replay-control`` runs it alone and against three copies of the
+RTL in ``tests/cases/bench/``::
 
   frozen RTL: pass, BENCH PASS
   replay_corrupt_dropped.patch: pass, exit status 0, BENCH FAIL 8 errors, first: clean replay of flit 3 left without its recorded changes
