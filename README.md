@@ -36,6 +36,8 @@ route_04 (RTL 4bc2d41).
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
+| replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass: 3 clean copies repeated, 2 corrected copies poisoned, both keys still in the table | `make bench-replay-control` (run bench_06) |
+| project faults of the RTL | each caught | 12 of 12 | faults check on 8d4842a (run bench_06) |
 | RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
@@ -66,11 +68,13 @@ route_04 (RTL 4bc2d41).
 command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
 key framing (a listed miss) with their control, the check of the upstream
-cycle table against the RTL, the two controls of the testbench (the run `dlp`
-must pass on the RTL and fail on each copy that reads the received DLP bytes,
-or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN, and
-`review_desync` must fail on each copy that mishandles the flits that the
-early parse started from another state), then synthesis and placement
+cycle table against the RTL, the three controls of the testbench (the run
+`dlp` must pass on the RTL and fail on each copy that reads the received DLP
+bytes, or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or
+ACKN, `review_desync` must fail on each copy that mishandles the flits that
+the early parse started from another state, and `replay_corrupt`, a run that
+the design description has no room for, must pass on the RTL and fail on each
+copy that loses a corruption on a replayed copy), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
@@ -81,14 +85,17 @@ listed miss. Commit d56a14f then made `.ci/run` check first that the kit's
 Liberty and LEF files are under `$FLOW_HOME` (`make check-kit`, seen to
 fail with `FLOW_HOME` unset or pointing elsewhere); a clean clone of d56a14f
 ran `.ci/run` alone in 43 min 29 s with the same result (16 passed, the
-review cases listed). Later commits change only records and the README.
+review cases listed). Later commits change records and the README, and
+since commit 8d4842a the sign-off configuration, the failing-case patches,
+the bench and the steps of `make test` (`runs/bench_06.rst`); `.ci/run` has
+not been run on them.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
 corner, routing, fill, extraction and the GDS merge), runs the whole sign-off
 command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
-with their control, the cycle table check, the two controls of the
+with their control, the cycle table check, the three controls of the
 testbench, the feed point check, the scan shift through every
 chain and the rate switch on the final netlist, at zero delay and with the
 layout's SDF at SS and FF, clock insertion and skew, utilization
@@ -160,15 +167,38 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   memory is paged out to swap by hand (`scripts/pageout.py`, a 32 GB swap
   area); without that a whole run takes about 6 h 15 min. `make signoff`
   does not page.
-- The configuration lists no project faults (`[[fault]]`), so the faults
-  check is N/A; the project's failing-case patches (`tests/cases/`) run as
-  make steps, not under that check.
-- Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
-  queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
-  since the read data is used only after an enabled read and no beat
-  completes more than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in
-  the new lookup path of the main parse, survived the CI trial of a351cef
-  and is caught since `review_desync` and `review_dlp` are listed runs.
+- The faults check judges the twelve project faults of the RTL
+  (`[[fault]]` in `signoff/tisza_ftj.toml`), and it passed with all twelve
+  caught (run bench_06): the fixes of E1 and of E2 and E3 taken out, the three
+  copies that mishandle flits started from another state, the five that read
+  the received DLP and a core clock branch that does not wait for the other
+  each fail a bench run, and the reset case of the downstream pipe fails the
+  four-state check. Each bench fault builds the bench again, so the check
+  took 2 h 7 min at four jobs here. The failing cases of the netlist and the
+  layout (rate switch, scan shift, clock check, figures, floorplan, feed
+  points, equivalence) need a built layout and stay make steps only, and so
+  do the copies of `make bench-replay-control`, whose run is not in the
+  design description.
+- Mutants 25 and 98 survive (signoff_05, signoff_06). Mutant 98, the fetch
+  queue's bank take limit, changes no port, because no beat completes more
+  than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in the new lookup
+  path of the main parse, survived the CI trial of a351cef and is caught
+  since `review_desync` and `review_dlp` are listed runs.
+- Mutant 25 holds the read enable of the queue state register file at 1, and
+  no port can show it. The jam engine takes the read data only in the cycle
+  after an enabled read, and in that cycle the word is the same with the
+  mutant, because a read and a write of one word at one edge give the old
+  word either way. We ran the twelve runs of the design description,
+  `review_tail`, `replay_corrupt` and the four-state check on a copy with the
+  enable tied high, with our register file model and with one that returns
+  unknown data when the read is not enabled. We also ran a probe that read
+  queue state words soon after six core resets and swept a read across
+  doorbell writes to the same word at 260 offsets. Every run passed on
+  both copies, and the 274 words read were the same (`runs/bench_06.rst`).
+  Only power differs, which the mutant check does not judge. The sign-off
+  command sets such a mutant aside only for macros with the pin names of
+  fakeram, OpenRAM or IHP, and the kit's register files have other pin
+  names, so 25 stays a survivor.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
