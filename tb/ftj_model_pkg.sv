@@ -393,6 +393,50 @@ package ftj_model_pkg;
     return int'(key[6:0] ^ key[13:7] ^ key[20:14] ^ {6'b0, key[21]});
   endfunction
 
+  // TRACE RESET
+  // trc_out_valid falls at the first trace_clk edge after trace_rst_n falls. The beats in the two
+  // stages at that edge are dropped, and none taken before it leaves after the release.
+  localparam int TRACE_STAGES = 2;
+  localparam int TRACE_RESET_EDGES = 1;
+
+  // SQ FETCH RECORDS
+  // A read is recorded with the beat that holds the last DW of its header, which may be beat 0 of
+  // the next flit. Reads are four DW long, so a beat completes at most four headers, although it
+  // can carry parts of five.
+  localparam int FETCH_RECORDS_PER_BEAT = 4;
+
+  function automatic int beat_of_dw(int position);
+    int in_flit = position % TLP_DW;
+    return 4 * (position / TLP_DW) + (in_flit < 48 ? in_flit / 16 : 3);
+  endfunction
+
+  function automatic int fetch_record_beat(int start);
+    return beat_of_dw(start + 3);
+  endfunction
+
+  // READY ORDER
+  // Held entries become ready one a cycle, by release time and then by entry number, and a hold or
+  // corruption takes the lowest free entry. Returns 1 when entry a is ready before entry b.
+  function automatic bit ready_before(longint release_a, int entry_a, longint release_b, int entry_b);
+    return release_a < release_b || (release_a == release_b && entry_a < entry_b);
+  endfunction
+
+  // CROSSING CQ WRITES
+  // A CQ write that crosses into the next flit is completed by the next parsed flit. It is looked
+  // up only when that flit is changeable and its beat 0 directly follows the crossing flit;
+  // otherwise it counts as STRADDLED and its command entry is kept.
+  function automatic bit crossing_looked_up(bit directly_follows, bit changeable);
+    return directly_follows && changeable;
+  endfunction
+
+  // TIME SETTINGS
+  // Every bit of DELAY_CYCLES, AGE_TICK and OVERDUE_CYCLES is stored and read back. Delay and
+  // overdue times are compared modulo 2^32, so their settings must stay below 2^31.
+  localparam longint TIME_SETTING_LIMIT = 64'h8000_0000;
+  localparam logic [31:0] DELAY_CYCLES_MASK = 32'hFFFF_FFFF;
+  localparam logic [31:0] AGE_TICK_MASK = 32'hFFFF_FFFF;
+  localparam logic [31:0] OVERDUE_CYCLES_MASK = 32'hFFFF_FFFF;
+
   // MODEL SELF-CHECK
   function automatic int self_check(int seed);
     /*verilator no_inline_task*/

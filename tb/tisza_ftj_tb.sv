@@ -66,6 +66,8 @@ module tisza_ftj_tb;
     int inserted;
     int delivered;
     bit lost;
+    int inserted_fsn = -1;
+    int inserted_slot = -1;
   endclass
 
   class command_rec;
@@ -307,8 +309,7 @@ module tisza_ftj_tb;
   bit up_ambiguous = 0;
   flit_t up_record[int];
   int pending_cross_serial = -1;
-  bit pending_cross_corrupt = 0;
-  bit pending_cross_lookup = 0;
+  bit pending_cross_direct = 0;           // no flit checked since the crossing one
   int live_entries = 0;
   int entry_fsn[int];                     // serial to reinsertion or corrupt FSN
   int entry_kind[int];                    // 1 held, 2 corrupt, 3 inserted
@@ -1127,11 +1128,9 @@ module tisza_ftj_tb;
     last_lookup_timing = !changeable ? 0 : trust == 1 ? 0 : trust == 0 ? 1 : 2;
 
     // Lookups and their expected outcome
-    resolve_crossing(rec, changeable, action);
+    resolve_crossing(rec, parsed, resync, changeable, action);
     if (parsed)
       plan_lookups(rec, changeable, action);
-    else
-      pending_cross_serial = -1;
 
     if (out === in) begin
       if (replayed && up_record.exists(fsn)) begin
@@ -1289,6 +1288,8 @@ module tisza_ftj_tb;
           fail($sformatf("flit %0d: CQ write %0d inserted %0d cycles before its release", fsn,
                          serial, cq.release_low - rec.drive_cycle));
         cq.inserted++;
+        cq.inserted_fsn = fsn;
+        cq.inserted_slot = s;
         count(REINSERTED);
         entry_insert(serial, fsn);
       end
@@ -1394,22 +1395,30 @@ module tisza_ftj_tb;
     count(FETCHES);
   endfunction
 
-  function automatic void resolve_crossing(flit_rec rec, bit changeable, ref int action[int]);
+  // A crossing CQ write is completed by the next parsed flit. It is looked up only when that flit
+  // is changeable and its beat 0 directly follows the crossing flit; otherwise it counts as
+  // STRADDLED and its command stays in the table. An aligned flit that puts the direction in step
+  // drops the open header, so the write is never completed or counted.
+  function automatic void resolve_crossing(flit_rec rec, bit parsed, bit resync, bit changeable,
+                                           ref int action[int]);
     int serial = pending_cross_serial;
+    bit direct = pending_cross_direct;
     cq_rec cq;
     if (serial < 0)
       return;
+    pending_cross_direct = 0;
+    if (!parsed)
+      return;
     pending_cross_serial = -1;
     cq = cq_writes[serial];
-    if (!rec.follows_gapless || !changeable) begin
-      if (!rec.follows_gapless) begin
-        count(STRADDLED);
-      end else begin
-        forget(STRADDLED);
-        forget(MATCHED);
-        forget(UNMATCHED);
-        void'(table_take(cq, rec.drive_cycle));
-      end
+    if (resync) begin
+      forget(CQ_WRITES);
+      forget(STRADDLED);
+      action[serial] = 0;
+      return;
+    end
+    if (!crossing_looked_up(direct && rec.follows_gapless, changeable)) begin
+      count(STRADDLED);
       action[serial] = 0;
       return;
     end
@@ -1448,6 +1457,7 @@ module tisza_ftj_tb;
       looked++;
       if (i + 8 > TLP_DW) begin
         pending_cross_serial = serial;
+        pending_cross_direct = 1;
         action[serial] = 0;
         continue;
       end
@@ -1839,8 +1849,8 @@ module tisza_ftj_tb;
     ADDR_CQ_BASE + 16'd4, ADDR_DB_BASE, ADDR_DB_BASE + 16'd4, ADDR_DELAY_CYCLES, ADDR_REORDER_CYCLES,
     ADDR_STATUS_VALUE, ADDR_AGE_TICK, ADDR_OVERDUE_CYCLES, ADDR_POLICY, ADDR_POLICY + 16'd252};
   localparam logic [31:0] rw_mask[13] = '{32'hFFC0_0000, 32'hFFFF_FFFF, 32'hFFC0_0000, 32'hFFFF_FFFF,
-    32'hFFFF_F000, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_7FFF, 32'hFFFF_FFFF,
-    32'hFFFF_FFFF, 32'h0000_0003, 32'h0000_0003};
+    32'hFFFF_F000, 32'hFFFF_FFFF, DELAY_CYCLES_MASK, 32'h0000_FFFF, 32'h0000_7FFF, AGE_TICK_MASK,
+    OVERDUE_CYCLES_MASK, 32'h0000_0003, 32'h0000_0003};
 
   task automatic scan_pause(int length);
     logic [511:0] data;
@@ -2115,6 +2125,14 @@ module tisza_ftj_tb;
     count(TABLE_INSERTS);
   endfunction
 
+  // A command known to be in the table by this cycle
+  function automatic void table_settle(logic [21:0] key, int by_cycle);
+    int set = set_of(key);
+    for (int w = 0; w < loop_bound(4); w++)
+      if (way_valid[set][w] && way_key[set][w] == key && way_time[set][w] > by_cycle - INSERT_BOUND)
+        way_time[set][w] = by_cycle - INSERT_BOUND;
+  endfunction
+
   // Returns the hit count and the youngest fetch time, and clears the hit ways.
   function automatic int table_lookup(logic [21:0] key, output int time_stamp, input bit clear);
     int set = set_of(key);
@@ -2381,6 +2399,41 @@ module tisza_ftj_tb;
     logic [63:0] response;
     bit answered;
     logic [31:0] value;
+
+    // Every bit of the time settings acts. AGE_TICK with bit 31 set ages nothing here,
+    // OVERDUE_CYCLES with bit 30 set flags no ready entry, and DELAY_CYCLES with bit 30 set holds a
+    // completion, which the first core reset below drops.
+    begin
+      int kept[$];
+      int waiting[$];
+      int delayed[$];
+      policy[26] = POLICY_REORDER;
+      policy[27] = POLICY_DELAY;
+      reorder_cycles = 10;
+      delay_cycles = 32'h4000_0007;
+      overdue_cycles = 32'h4000_0005;
+      configure(1);
+      ring_write(ADDR_AGE_TICK, 32'h8000_0028);
+      fetch_commands(25, 1, kept);
+      fetch_commands(26, 1, waiting);
+      fetch_commands(27, 1, delayed);
+      remove_from_pool({kept, waiting, delayed});
+      wait_cycles(6 * 128);
+      up_pad_to(0);
+      void'(up_cq_write(waiting[0]));
+      void'(up_cq_write(delayed[0]));
+      up_send(1);
+      wait_idle(100);
+      ring_read(ADDR_STATUS, value);
+      if (value[15:8] != 0)
+        fail($sformatf("STATUS shows %0d overdue entries with OVERDUE_CYCLES %h", value[15:8], overdue_cycles));
+      up_pad_to(0);
+      void'(up_cq_write(kept[0]));
+      up_send(1, 4);
+      wait_idle(20);
+      ring_write(ADDR_AGE_TICK, 0);
+      check_counters("time settings");
+    end
     configure(0);
     run_traffic(30, 2, cq_count);
 
@@ -2606,6 +2659,47 @@ module tisza_ftj_tb;
       if (rate_follow_cycle - first.drive_cycle <= 64)
         fail($sformatf("rate_ack followed rate_sel %0d cycles after 64 SQ fetches began, %s",
                        rate_follow_cycle - first.drive_cycle, "before the fetch queue could drain"));
+      run_traffic(6, 2, cq_count);
+    end
+
+    // Queue-state writes and command inserts just before the change: two host flits of eleven
+    // doorbells each, then one with four SQ entries. Nothing queued crosses the switch, so every
+    // doorbell is applied and the commands are in the table for the first flit after it.
+    for (int direction = 0; direction < loop_bound(2); direction++) begin
+      int numbers[$];
+      int tag;
+      wait_idle(30);
+      tag = up_fetch(20 + direction, 4);
+      numbers = fetches_by_tag[tag].commands;
+      up_pad_to(0);
+      up_send(1);
+      wait_idle(FETCH_BOUND + 8);
+      for (int f = 0; f < loop_bound(2); f++) begin
+        for (int d = 0; d < loop_bound(11); d++)
+          dn_doorbell(24 + d % 4, d % 2, 1000 * direction + 100 * f + d);
+        dn_send(1);
+      end
+      dn_fetch_completion(tag);
+      dn_send(1);
+      while (dn_queue.size() != 0 || dn_current != null)
+        @(tick);
+      rate_switch(direction == 0, -1, 0);
+      foreach (numbers[i])
+        table_settle(key_of(commands[numbers[i]].queue, commands[numbers[i]].cid), rate_follow_cycle);
+      remove_from_pool(numbers);
+      up_pad_to(0);
+      foreach (numbers[i])
+        void'(up_cq_write(numbers[i]));
+      up_send(1);
+      wait_idle(20);
+      for (int q = 0; q < loop_bound(4); q++) begin
+        logic [31:0] value;
+        int last = q + 4 * ((10 - q) / 4);
+        ring_read(ADDR_QSTATE + 16'(8 * (24 + q)), value);
+        if (value[16 * (q % 2) +: 16] != 16'(1000 * direction + 100 + last))
+          fail($sformatf("QSTATE_LO[%0d] reads %h after a rate switch, the last doorbell wrote %0d", 24 + q,
+                         value, 1000 * direction + 100 + last));
+      end
       run_traffic(6, 2, cq_count);
     end
 
@@ -3328,6 +3422,43 @@ module tisza_ftj_tb;
     end
     wait_idle(80);
     expect_register(ADDR_QSTATE + 8 * 20, {16'd0, 16'd108}, "QSTATE_LO[20]");
+
+    // Reads back to back from DW 1, across beats and flits, so that a beat carries parts of five
+    // reads: the one whose header it completes, three whole and one that runs into the next beat.
+    // Every read must be recorded and its commands inserted, with no drop.
+    begin
+      int touching[int];
+      int records[int];
+      int widest = 0;
+      int busiest = 0;
+      up_pad_to(1);
+      for (int i = 0; i < loop_bound(48); i++) begin
+        int start = up_stream.size();
+        up_fetch_queued(1);
+        for (int b = beat_of_dw(start); b <= fetch_record_beat(start); b++)
+          touching[b] = touching.exists(b) ? touching[b] + 1 : 1;
+        records[fetch_record_beat(start)] = records.exists(fetch_record_beat(start))
+                                            ? records[fetch_record_beat(start)] + 1 : 1;
+      end
+      foreach (touching[b])
+        if (touching[b] > widest)
+          widest = touching[b];
+      foreach (records[b])
+        if (records[b] > busiest)
+          busiest = records[b];
+      if (widest != 5 || busiest != FETCH_RECORDS_PER_BEAT)
+        fail($sformatf("bench: the read burst carries at most %0d reads and records %0d in a beat",
+                       widest, busiest));
+      up_pad_to(0);
+      while (up_stream.size() > 0)
+        up_send(1);
+      wait_idle(FETCH_BOUND + 8);
+      while (fetch_waiting.size() > 0) begin
+        dn_feed(0);
+        wait_idle(2);
+      end
+      wait_idle(INSERT_BOUND + 8);
+    end
     check_counters("table");
   endtask
 
@@ -3380,6 +3511,13 @@ module tisza_ftj_tb;
     up_send(1, 0, 1);
     up_send(1);
     wait_idle(80);
+
+    // The crossing write that met the corrected flit kept its command, which its second
+    // completion now finds.
+    up_pad_to(0);
+    void'(up_cq_write(numbers[69]));
+    up_send(1, 4);
+    wait_idle(80);
     check_counters("straddle after a gap and a corrected flit");
 
     // A held CQ write at every start DW that does not cross the flit end
@@ -3396,6 +3534,53 @@ module tisza_ftj_tb;
     check_live_entries("straddle with holds");
   endtask
 
+  // Two reorders of queue 11 held from flits READY_SPACING cycles apart, with every entry free, so
+  // that the first takes the lower entry. The second has REORDER_CYCLES shorter by the spacing less
+  // offset, so its release time is offset cycles after the first one's. One empty flit then takes
+  // both once they are ready, in ready order.
+  localparam int READY_SPACING = 400;
+  localparam int READY_HOLD = 600;
+
+  task automatic ready_pair(int first_number, int second_number, int offset);
+    int first;
+    int second;
+    flit_rec first_rec;
+    flit_rec second_rec;
+    bit first_ahead;
+    check_live_entries("before a ready pair");
+    ring_write(ADDR_REORDER_CYCLES, READY_HOLD);
+    reorder_cycles = READY_HOLD;
+    up_pad_to(0);
+    first = up_cq_write(first_number);
+    up_send(1);
+    first_rec = up_queue[up_queue.size() - 1].rec;
+    wait_idle(8);
+    ring_write(ADDR_REORDER_CYCLES, READY_HOLD - READY_SPACING + offset);
+    reorder_cycles = READY_HOLD - READY_SPACING + offset;
+    if (cycle >= first_rec.drive_cycle + READY_SPACING - 1)
+      fail("bench: the REORDER_CYCLES write of a ready pair came too late");
+    wait_cycles(first_rec.drive_cycle + READY_SPACING - 1 - cycle);
+    up_pad_to(0);
+    second = up_cq_write(second_number);
+    up_send(1);
+    second_rec = up_queue[up_queue.size() - 1].rec;
+    wait_idle(8);
+    if (second_rec.drive_cycle != first_rec.drive_cycle + READY_SPACING)
+      fail($sformatf("bench: the flits of a ready pair are %0d cycles apart",
+                     second_rec.drive_cycle - first_rec.drive_cycle));
+    if (!cq_writes[first].held || !cq_writes[second].held)
+      fail("a ready pair was not held");
+    wait_cycles(first_rec.drive_cycle + READY_HOLD + 60 - cycle);
+    up_send(1);
+    wait_idle(ACK_SETTLE + 40);
+    first_ahead = ready_before(0, 0, offset, 1);
+    if (cq_writes[first].inserted_fsn < 0 || cq_writes[first].inserted_fsn != cq_writes[second].inserted_fsn)
+      fail($sformatf("a ready pair (offset %0d) was not inserted into one flit", offset));
+    else if ((cq_writes[first].inserted_slot < cq_writes[second].inserted_slot) != first_ahead)
+      fail($sformatf("a ready pair with release times %0d cycles apart: CQ write %0d went into slot %0d and %0d into slot %0d",
+                     offset, first, cq_writes[first].inserted_slot, second, cq_writes[second].inserted_slot));
+  endtask
+
   task automatic test_hold();
     int numbers[$];
     logic [31:0] value;
@@ -3408,6 +3593,15 @@ module tisza_ftj_tb;
     status_value = 15'h7E7;
     overdue_cycles = 30;
     configure(1);
+
+    // Ready order of two held entries whose release times coincide or lie a cycle apart
+    begin
+      int pair[$];
+      fetch_commands(11, 6, pair);
+      remove_from_pool(pair);
+      for (int step = 0; step < loop_bound(3); step++)
+        ready_pair(pair[2 * step], pair[2 * step + 1], step == 0 ? 0 : step == 1 ? -1 : 1);
+    end
 
     // Reorder and delay in one flit, released into later ones
     fetch_commands(11, 4, numbers);
