@@ -306,7 +306,7 @@ ci: place check-floorplan check-floorplan-test early equivalence
 # test. The last line counts the steps.
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_STEPS := function four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
-  bench-dlp-control bench-desync-control place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
+  bench-dlp-control bench-desync-control bench-rules-control place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
 
 # SIGN-OFF: the flow to GDS, the whole sign-off run in every mode and corner,
 # and the project's own checks with their failing cases. The sign-off command
@@ -314,7 +314,7 @@ TEST_STEPS := function four-state four-state-test review-cases review-cases-cont
 # corner of that mode, so fewer than seven jobs audit the modes one at a time.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS := final signoff-run four-state four-state-test review-cases review-cases-control cycle-table \
-  cycle-table-test bench-dlp-control bench-desync-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
+  cycle-table-test bench-dlp-control bench-desync-control bench-rules-control power-sources power-sources-test scan-shift scan-shift-test rate-switch rate-switch-test \
   clock-check clock-check-test layout-figures layout-figures-test views views-test
 
 function:

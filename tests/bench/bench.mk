@@ -56,3 +56,42 @@ bench-desync-control:
 	$(review_inputs)
 	$(if $(strip $(BENCH_DESYNC_CHANGES)),,$(error No changes in BENCH_DESYNC_CHANGES))
 	@$(call bench_control,$(BENCH_DESYNC_DIR),review_desync,$(BENCH_DESYNC_CHANGES),bench-desync-control)
+
+# SETTLED RULES
+# Each rule that the specification settles for requests that meet, the trace reset, the rate
+# switch and the time settings has a copy of the RTL that breaks it, named with the run that must
+# catch it (change:run). Every run named must pass on the RTL and fail on each of its copies.
+BENCH_RULES_DIR ?= build/bench_rules
+BENCH_RULES ?= trace_valid_kept:resets trace_south_held:resets fetch_open_merged:table \
+  ready_highest_first:hold busy_without_fetches:rate crossing_not_cancelled:straddle \
+  crossing_not_cancelled:review_dlp delay_low_bits:resets overdue_low_bits:resets age_tick_low_bits:resets
+
+.PHONY: bench-rules-control
+
+bench-rules-control:
+	$(review_inputs)
+	$(if $(strip $(BENCH_RULES)),,$(error No changes in BENCH_RULES))
+	@rm -rf $(BENCH_RULES_DIR) && mkdir -p $(BENCH_RULES_DIR); \
+	passed=0; failed=0; \
+	for test in $(sort $(foreach pair,$(BENCH_RULES),$(lastword $(subst :, ,$(pair))))); do \
+	  $(call review_sim,,$(BENCH_RULES_DIR)/rtl/$$test,$$test); status=$$?; \
+	  $(call review_verdict,$(BENCH_RULES_DIR)/rtl/$$test/sim.log); \
+	  if [ $$ok -eq 1 ]; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); result=fail; fi; \
+	  echo "$$test, RTL: $$result, $$verdict"; \
+	done; \
+	for pair in $(BENCH_RULES); do \
+	  change=$${pair%%:*}; test=$${pair#*:}; copy=$(BENCH_RULES_DIR)/$$change; \
+	  if [ ! -d $$copy/source ]; then \
+	    mkdir -p $$copy/source && cp --parents $(RTL_FILES) $(REVIEW_MODELS) $$copy/source/; \
+	    if ! patch -p1 --batch --silent -d $$copy/source -i $(CURDIR)/tests/cases/bench/$$change.patch; then \
+	      failed=$$((failed + 1)); echo "$$change: fail, the change does not apply to the RTL"; continue; \
+	    fi; \
+	  fi; \
+	  $(call review_sim,$$copy/source/,$$copy/$$test,$$test); status=$$?; \
+	  $(call review_verdict,$$copy/$$test/sim.log); \
+	  if [ $$ok -eq 0 ]; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); result=fail; fi; \
+	  echo "$$test, $$change: $$result, $$verdict"; \
+	done; \
+	echo "bench-rules-control: $$passed passed, $$failed failed"; test $$failed -eq 0
