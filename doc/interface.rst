@@ -171,7 +171,8 @@ Registers are 32 bits at byte addresses. Reset values are zero unless given.
    * - 0x028
      - ``DELAY_CYCLES``
      - RW
-     - delay policy, cycles after the fetch time, bits 31:0
+     - delay policy, cycles after the fetch time, bits 31:0, with
+       bit 31 clear
    * - 0x02C
      - ``REORDER_CYCLES``
      - RW
@@ -189,7 +190,7 @@ Registers are 32 bits at byte addresses. Reset values are zero unless given.
      - ``OVERDUE_CYCLES``
      - RW
      - cycles a ready entry may wait before it counts as overdue, bits
-       31:0
+       31:0, with bit 31 clear
    * - 0x100 + 4q
      - ``POLICY[q]``
      - RW
@@ -306,6 +307,13 @@ Registers are 32 bits at byte addresses. Reset values are zero unless given.
 
 Any other address gets an error response.
 
+Every bit of ``DELAY_CYCLES``, ``AGE_TICK`` and ``OVERDUE_CYCLES`` is stored,
+read back and used, and each counts core cycles at the running rate. Delay
+and overdue times are compared modulo 2^32 within a window of 2^31 cycles,
+so bit 31 of ``DELAY_CYCLES`` and of ``OVERDUE_CYCLES`` must be written 0.
+With it set, whether a completion is held and whether an entry counts as
+overdue is not defined.
+
 Requests that meet
 ------------------
 
@@ -346,3 +354,22 @@ Requests that meet
      - the flit completes, then the switch waits as the specification says
    * - held entry ready and free slots in several flits
      - the first changeable flit with free slots takes it
+   * - held entries with one release time
+     - they become ready one a cycle, lowest entry first, and a flit takes
+       them in that order. A hold takes the lowest free entry, so of two
+       completions held while no entry was freed the earlier goes first
+   * - SQ fetch reads in one beat
+     - a beat carries parts of at most five and completes at most four
+       headers; each read is recorded in the beat that completes its
+       header, and none is lost to a limit per beat
+   * - CQ write crossing into a next flit that is not changeable, or that
+       does not directly follow
+     - no lookup is made: the completion passes, its command entry is
+       kept and it counts as ``STRADDLED``
+   * - rate switch and queued writes
+     - the switch waits until every write queue is empty, so each queued
+       fetch record, command insert and queue-state write is made at the
+       old rate and keeps its fetch time
+   * - ``trace_rst_n`` asserted with beats in the trace stages
+     - ``trc_out_valid`` is low from the first ``trace_clk`` edge after
+       assertion; the beats in both stages are dropped

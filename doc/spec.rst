@@ -358,8 +358,8 @@ key is in the next flit goes when that key arrives. Every CQ write that
 starts in beat b must have its result by cycle 10 + b, when beat b reaches
 the muxes, so its lookup is issued by cycle 8 + b. A CQ write whose lookup
 cannot meet that cycle, because four others were issued first or because the
-next flit did not follow without a gap, passes unjammed without a lookup and
-is counted as ``OVER_FOUR`` or ``STRADDLED``. The packings that the
+next flit did not follow without a gap or was not changeable, passes
+unjammed without a lookup and is counted as ``OVER_FOUR`` or ``STRADDLED``. The packings that the
 throughput goal uses meet it: four CQ writes starting in beats 0 and 1, or
 four starting in beats 2 and 3 with the last one crossing into the next
 flit.
@@ -402,6 +402,15 @@ run and clear their entries. A CQ write that crosses into the next flit can
 only be corrupted (in the flit that holds its DW 7, when that flit is
 changeable too); delay and reorder pass it and count it as straddled.
 
+A crossing CQ write is completed by the next parsed flit. Its lookup is made
+only when that flit is changeable and its beat 0 directly follows the
+crossing flit. In every other case (a gap, a flit that is not parsed, or a
+parsed flit that is not changeable, such as a corrected one) no lookup is
+made. The completion passes, its command entry is kept, ``MATCHED`` and
+``UNMATCHED`` do not change, and it counts as ``STRADDLED`` once the flit
+that holds its DW 7 is parsed. An aligned flit that puts the direction in
+step drops the open header, so such a write is never counted.
+
 Hold and reinsertion
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -415,9 +424,12 @@ held-completion memories.
 - Hold: the 8 DW of the completion become eight NOPs. The entry is HELD.
 - Corrupt: the entry is CORRUPT and keeps the FSN and DW offset only.
 - A HELD entry becomes ready once its release time has come. Entries become
-  ready one a cycle, in order of release time and then of entry, so an entry
-  is ready from the cycle after its release time unless others fell due with
-  it or before it.
+  ready one a cycle, in order of release time and then of entry (lowest
+  first), so an entry is ready from the cycle after its release time unless
+  others fell due with it or before it. A hold or a corruption takes the
+  lowest free entry, so of two completions held while no entry was freed
+  the earlier one has the lower entry. With one release time it becomes
+  ready, and is inserted, first.
 - A changeable flit takes up to four ready entries, in the order in which
   they became ready, into its lowest free slots. Slots 0 to 3 take the
   entries ready in cycle 7 of the flit, slots 4 and 5 those ready in cycle 8
@@ -528,6 +540,13 @@ Write queues
 
 A write that finds its queue full is dropped and counted.
 
+An SQ fetch read is recorded in the beat that holds the last DW of its
+header, which for a read that crosses the flit end is beat 0 of the next
+parsed flit. A read is four DW long, so a beat can carry parts of five reads
+(the one whose header it completes, three whole and one that runs on into
+the next beat) but completes at most four headers. The fetch queue takes four
+records a cycle, so no read is lost to a limit per beat.
+
 Downstream
 ----------
 
@@ -571,8 +590,9 @@ core runs at. The switch goes as follows:
    equals ``rate_sel``.
 2. The block samples ``rate_sel`` through a two-flop synchronizer. Once the
    new value is seen, it waits until neither ``hrx_valid`` nor ``drx_valid``
-   has been high for 16 consecutive cycles and every stage and flit buffer
-   is empty.
+   has been high for 16 consecutive cycles and every stage, flit buffer and
+   write queue is empty. No queued write crosses the switch: every SQ fetch
+   record, command insert and queue-state write is made at the old rate.
 3. It turns off the old branch, which is then seen off in the new clock's
    domain, and the new branch is turned on. No core clock pulse is shorter
    than 500 ps, and no beat is lost or repeated.
@@ -595,6 +615,10 @@ During a core reset the branch follows ``rate_sel`` directly, and
 while ``scan_clk`` is low, because the scan branch's gate holds its state
 while the clock is high.
 
+The core cycle counter that gives fetch and release times runs on across a
+switch. A command inserted before it keeps its fetch time, and every time
+setting counts core cycles at the rate that is running.
+
 Resets
 ------
 
@@ -616,9 +640,12 @@ own domain, and acts alone.
        ignored until written. A ring request in flight gets an error
        response.
    * - ``trace_rst_n``
-     - both trace stages are cleared and ``trc_out_valid`` is low from the
-       first ``trace_clk`` edge after assertion; the first beat after the
-       release has passed the synchronizer is passed normally
+     - ``trc_out_valid`` falls at the first ``trace_clk`` edge after
+       assertion, so it can stay high for at most one cycle. The beats in
+       both stages at that edge are dropped and never leave, and
+       ``trc_in`` is ignored until the release has passed the
+       synchronizer. The first beat after that is passed normally.
+       ``trc_out_data`` is not defined while ``trc_out_valid`` is low
    * - ``ring_rst_n``
      - the ring node is idle and ``ring_out_valid`` is low; a request in
        flight is dropped with no response, and the core side ends its
