@@ -1667,41 +1667,44 @@ module tisza_ftj_tb;
   int trace_cycle = 0;
   bit trace_in_reset = 1;
   int trace_assert_cycle = 0;
-  bit trace_reset_edge = 0;               // a trace_clk edge has seen the reset
+  int trace_reset_edges = 0;              // trace_clk edges that have seen the reset
   int trace_release_cycle = -100;
   bit trace_judged = 0;
-  logic [511:0] trace_data_history[2];
-  bit trace_valid_history[2];
+  logic [511:0] trace_data_history[TRACE_STAGES];
+  bit trace_valid_history[TRACE_STAGES];
   int trace_beats = 0;
 
   // The reset is asserted asynchronously, so the trace stages clear at the first edge.
   always @(posedge trace_clk)
     if (trace_in_reset)
-      trace_reset_edge = 1;
+      trace_reset_edges++;
 
   always @(negedge trace_clk) begin
     trace_cycle++;
     if (trace_judged) begin
       if (trace_in_reset) begin
-        if ((trace_reset_edge || trace_cycle - trace_assert_cycle > RESET_WINDOW) && trc_out_valid !== 1'b0)
+        if ((trace_reset_edges >= TRACE_RESET_EDGES || trace_cycle - trace_assert_cycle > RESET_WINDOW)
+            && trc_out_valid !== 1'b0)
           fail("trc_out_valid high in trace reset");
       end else if (trace_cycle - trace_release_cycle > RESET_WINDOW + 2) begin
-        if (trc_out_valid !== trace_valid_history[1])
+        if (trc_out_valid !== trace_valid_history[TRACE_STAGES - 1])
           fail($sformatf("trc_out_valid %b where %b was sent two cycles before", trc_out_valid,
-                         trace_valid_history[1]));
-        else if (trc_out_valid && trc_out_data !== trace_data_history[1])
+                         trace_valid_history[TRACE_STAGES - 1]));
+        else if (trc_out_valid && trc_out_data !== trace_data_history[TRACE_STAGES - 1])
           fail("trc_out_data differs from trc_in_data two cycles before");
         else if (trc_out_valid)
           trace_beats++;
       end else if (trc_out_valid === 1'b1) begin
-        if (!trace_valid_history[1] || trc_out_data !== trace_data_history[1])
+        if (!trace_valid_history[TRACE_STAGES - 1] || trc_out_data !== trace_data_history[TRACE_STAGES - 1])
           fail("trace beat after reset release is not the one sent two cycles before");
       end else if (trc_out_valid !== 1'b0) begin
         fail("trc_out_valid unknown after trace reset");
       end
     end
-    trace_data_history[1] = trace_data_history[0];
-    trace_valid_history[1] = trace_valid_history[0];
+    for (int k = TRACE_STAGES - 1; k > 0; k--) begin
+      trace_data_history[k] = trace_data_history[k - 1];
+      trace_valid_history[k] = trace_valid_history[k - 1];
+    end
     trc_in_valid = trace_in_reset ? 1'b0 : ($urandom_range(0, 3) != 0);
     if (trace_release_cycle == trace_cycle - 1)
       trc_in_valid = 1;
@@ -1837,7 +1840,7 @@ module tisza_ftj_tb;
     trace_rst_n = 0;
     trace_in_reset = 1;
     trace_assert_cycle = trace_cycle;
-    trace_reset_edge = 0;
+    trace_reset_edges = 0;
     #(length_ns);
     trace_rst_n = 1;
     trace_in_reset = 0;
