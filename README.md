@@ -65,11 +65,13 @@ route_04 (RTL 4bc2d41).
 command's lock, design, testbench, coverage and mutant checks on the RTL, the
 four-state reset check and its failing case, the review cases of the early
 key framing (a listed miss) with their control, the check of the upstream
-cycle table against the RTL, the two controls of the testbench (the run `dlp`
+cycle table against the RTL, the three controls of the testbench (the run `dlp`
 must pass on the RTL and fail on each copy that reads the received DLP bytes,
-or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN, and
+or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN,
 `review_desync` must fail on each copy that mishandles the flits that the
-early parse started from another state), then synthesis and placement
+early parse started from another state, and each settled rule of the
+specification has a copy of the RTL that breaks it and a run that must catch
+it, `make bench-rules-control`), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
@@ -80,14 +82,16 @@ listed miss. Commit d56a14f then made `.ci/run` check first that the kit's
 Liberty and LEF files are under `$FLOW_HOME` (`make check-kit`, seen to
 fail with `FLOW_HOME` unset or pointing elsewhere); a clean clone of d56a14f
 ran `.ci/run` alone in 43 min 29 s with the same result (16 passed, the
-review cases listed). Later commits change only records and the README.
+review cases listed). Later commits leave the RTL as it is and add the
+control `bench-rules-control` (`runs/bench_06.rst`), which `.ci/run` has not
+yet run on a clean clone.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
 corner, routing, fill, extraction and the GDS merge), runs the whole sign-off
 command on it, and then the project's own checks, each with its failing
 case: the four-state reset check, the review cases of the early key framing
-with their control, the cycle table check, the two controls of the
+with their control, the cycle table check, the three controls of the
 testbench, the feed point check, the scan shift through every
 chain and the rate switch on the final netlist, clock insertion and skew, utilization
 and the SLVT share, and the hand-off views (`make views`: abstract LEF,
@@ -161,7 +165,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
 - Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
   queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
   since the read data is used only after an enabled read and no beat
-  completes more than four SQ fetches (`runs/bench_02.rst`). Mutant 97, in
+  completes more than four SQ fetch headers (`runs/bench_02.rst`). The run
+  `table` now carries beats with parts of five reads, four recorded, and 98
+  still survives it (`runs/bench_06.rst`). Mutant 97, in
   the new lookup path of the main parse, survived the CI trial of a351cef
   and is caught since `review_desync` and `review_dlp` are listed runs.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
@@ -189,19 +195,18 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   of the FSN of a corrected flit in either direction, or its ACK_VALID flag or
   any bit of ACKN downstream, from the received bytes. A corrected ACK_VALID
   flag that clears is checked against a corrupted and an inserted entry, and
-  one that sets against a corrupted entry only. After a crossing CQ write
-  whose gapless next flit is not changeable, the bench takes its command
-  entry as kept and stops checking `STRADDLED`, `MATCHED` and `UNMATCHED`
-  for the rest of the run.
-- Questions on the specification that the bench leaves open: trace reset
-  timing after assertion, a per-beat limit on SQ fetches, the insertion order
-  of entries that are ready together, and whether the write queues count
-  among the stages that must be empty before a rate switch. A CQ write that
-  crosses from a changeable flit into a gapless next flit that is not
-  changeable is not corrupted, but the specification does not say whether its
-  lookup is made (clearing the command entry and counting `MATCHED` or
-  `UNMATCHED`) or whether it counts as `STRADDLED`. For a flit that the early
-  parse started from another state it does not say whether the count of CQ
+  one that sets against a corrupted entry only.
+- Six questions that the bench left open are settled in the specification as
+  the RTL does them, each with a check and a copy of the RTL that it catches
+  (`make bench-rules-control`, `runs/bench_06.rst`): the trace reset of beats
+  in flight, SQ fetch reads in one beat, the ready order of entries with one
+  release time, queued writes across a rate switch, a crossing CQ write whose
+  next flit is not changeable (STRADDLED, with its entry kept, now checked to
+  the end of every run), and the use of every bit of the three time
+  settings. The doorbell and insert queues drain within the quiet cycles of a
+  switch, so their part of the busy flag has no failing case at the ports.
+- Questions on the specification that the bench leaves open: for a flit that
+  the early parse started from another state it does not say whether the count of CQ
   writes ahead of a crossing header belongs to the compared state, whether the
   early parse restarts an aligned flit by the received or the corrected DLP,
   or whether a crossing lookup has until cycle 8 + 3 of the flit where it
