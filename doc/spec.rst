@@ -359,10 +359,10 @@ starts in beat b must have its result by cycle 10 + b, when beat b reaches
 the muxes, so its lookup is issued by cycle 8 + b. A CQ write whose lookup
 cannot meet that cycle, because four others were issued first or because the
 next flit did not follow without a gap or was not changeable, passes
-unjammed without a lookup and is counted as ``OVER_FOUR`` or ``STRADDLED``. The packings that the
-throughput goal uses meet it: four CQ writes starting in beats 0 and 1, or
-four starting in beats 2 and 3 with the last one crossing into the next
-flit.
+unjammed without a lookup and is counted as ``OVER_FOUR`` or ``STRADDLED``.
+The packings that the throughput goal uses meet it: four CQ writes starting
+in beats 0 and 1, or four starting in beats 2 and 3 with the last one
+crossing into the next flit.
 
 Changes
 ~~~~~~~
