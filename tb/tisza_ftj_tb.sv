@@ -3521,6 +3521,13 @@ module tisza_ftj_tb;
     void'(up_cq_write(numbers[69]));
     up_send(1, 4);
     wait_idle(80);
+
+    // A crossing write that starts in a corrected flit counts as not changeable
+    up_pad_to(54);
+    void'(up_cq_write(numbers[70]));
+    up_queue.push_back(item(up_take_flit(1)));
+    up_send(1);
+    wait_idle(80);
     check_counters("straddle after a gap and a corrected flit");
 
     // A held CQ write at every start DW that does not cross the flit end
