@@ -36,7 +36,7 @@ route_04 (RTL 4bc2d41).
 | upstream latency | at most 14 cycles | 14 | bench, every run |
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
-| RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
+| RTL coverage, lines and branches | 90% | 99.90%, 99.72% | bench_06 coverage check (commit f97d138) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
 | setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_06 slack check |
