@@ -39,6 +39,7 @@ route_04 (RTL 4bc2d41).
 | replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass: 3 clean copies repeated, 2 corrected copies poisoned, both keys still in the table | `make bench-replay-control` (run bench_06) |
 | project faults of the RTL | each caught | 12 of 12 | faults check on 8d4842a (run bench_06) |
 | RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
+| RTL coverage, lines and branches | 90% | 99.90%, 99.72% | bench_07 coverage check (commit f97d138) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
 | cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
 | setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_06 slack check |
@@ -75,6 +76,13 @@ ACKN, `review_desync` must fail on each copy that mishandles the flits that
 the early parse started from another state, and `replay_corrupt`, a run that
 the design description has no room for, must pass on the RTL and fail on each
 copy that loses a corruption on a replayed copy), then synthesis and placement
+cycle table against the RTL, the three controls of the testbench (the run `dlp`
+must pass on the RTL and fail on each copy that reads the received DLP bytes,
+or only their ALIGNED or ACK_VALID flag or bits 9:8 of the FSN or ACKN,
+`review_desync` must fail on each copy that mishandles the flits that the
+early parse started from another state, and each settled rule of the
+specification has a copy of the RTL that breaks it and a run that must catch
+it, `make bench-rules-control`), then synthesis and placement
 with the floorplan check (and its failing case), the early sign-off run on
 the placed layout, the check that the sign-off configuration's feed points
 are those of the floorplan (and its failing case), and the equivalence proof
@@ -89,6 +97,9 @@ review cases listed). Later commits change records and the README, and
 since commit 8d4842a the sign-off configuration, the failing-case patches,
 the bench and the steps of `make test` (`runs/bench_06.rst`); `.ci/run` has
 not been run on them.
+review cases listed). Later commits leave the RTL as it is and add the
+control `bench-rules-control` (`runs/bench_07.rst`), which `.ci/run` has not
+yet run on a clean clone.
 
 `make signoff` builds the level from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
@@ -199,6 +210,17 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   command sets such a mutant aside only for macros with the pin names of
   fakeram, OpenRAM or IHP, and the kit's register files have other pin
   names, so 25 stays a survivor.
+- The configuration lists no project faults (`[[fault]]`), so the faults
+  check is N/A; the project's failing-case patches (`tests/cases/`) run as
+  make steps, not under that check.
+- Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
+  queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
+  since the read data is used only after an enabled read and no beat
+  completes more than four SQ fetch headers (`runs/bench_02.rst`). The run
+  `table` now carries beats with parts of five reads, four recorded, and 98
+  still survives it (`runs/bench_07.rst`). Mutant 97, in
+  the new lookup path of the main parse, survived the CI trial of a351cef
+  and is caught since `review_desync` and `review_dlp` are listed runs.
 - The static drop meets 3% by 0.37 points on VSS (route_04), with the
   supply fed at a staggered array of 16 um pads (`doc/integration.rst`). A
   sparser feed at the chip level would break it.
@@ -232,19 +254,18 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   of the FSN of a corrected flit in either direction, or its ACK_VALID flag or
   any bit of ACKN downstream, from the received bytes. A corrected ACK_VALID
   flag that clears is checked against a corrupted and an inserted entry, and
-  one that sets against a corrupted entry only. After a crossing CQ write
-  whose gapless next flit is not changeable, the bench takes its command
-  entry as kept and stops checking `STRADDLED`, `MATCHED` and `UNMATCHED`
-  for the rest of the run.
-- Questions on the specification that the bench leaves open: trace reset
-  timing after assertion, a per-beat limit on SQ fetches, the insertion order
-  of entries that are ready together, and whether the write queues count
-  among the stages that must be empty before a rate switch. A CQ write that
-  crosses from a changeable flit into a gapless next flit that is not
-  changeable is not corrupted, but the specification does not say whether its
-  lookup is made (clearing the command entry and counting `MATCHED` or
-  `UNMATCHED`) or whether it counts as `STRADDLED`. For a flit that the early
-  parse started from another state it does not say whether the count of CQ
+  one that sets against a corrupted entry only.
+- Six questions that the bench left open are settled in the specification as
+  the RTL does them, each with a check and a copy of the RTL that it catches
+  (`make bench-rules-control`, `runs/bench_07.rst`): the trace reset of beats
+  in flight, SQ fetch reads in one beat, the ready order of entries with one
+  release time, queued writes across a rate switch, a crossing CQ write whose
+  next flit is not changeable (STRADDLED, with its entry kept, now checked to
+  the end of every run), and the use of every bit of the three time
+  settings. The doorbell and insert queues drain within the quiet cycles of a
+  switch, so their part of the busy flag has no failing case at the ports.
+- Questions on the specification that the bench leaves open: for a flit that
+  the early parse started from another state it does not say whether the count of CQ
   writes ahead of a crossing header belongs to the compared state, whether the
   early parse restarts an aligned flit by the received or the corrected DLP,
   or whether a crossing lookup has until cycle 8 + 3 of the flit where it
