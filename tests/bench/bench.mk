@@ -110,3 +110,25 @@ bench-rules-control:
 	  echo "$$test, $$change: $$result, $$verdict"; \
 	done; \
 	echo "bench-rules-control: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ONE RUN
+# make bench-case CASE=name runs one run of the bench on the RTL as it stands,
+# in $(BENCH_CASE_DIR)/name, and passes as a run of review-cases does: exit
+# status 0, a last bench line of BENCH PASS and no BENCH FAIL anywhere. On a
+# failure it prints the first BENCH FAIL line of the run, or the last line if
+# there is none. The faults of the sign-off configuration name it with the
+# run that must catch each fault.
+BENCH_CASE_DIR ?= build/bench_case
+
+.PHONY: bench-case
+
+bench-case:
+	$(review_inputs)
+	$(if $(strip $(CASE)),,$(error Name a bench run: make bench-case CASE=name))
+	@rm -rf $(BENCH_CASE_DIR)/$(CASE); \
+	$(call review_sim,,$(BENCH_CASE_DIR)/$(CASE),$(CASE)); status=$$?; \
+	$(call review_verdict,$(BENCH_CASE_DIR)/$(CASE)/sim.log); \
+	if [ $$ok -eq 1 ]; then echo "bench-case $(CASE): pass"; \
+	elif grep -q 'BENCH FAIL' $(BENCH_CASE_DIR)/$(CASE)/sim.log; then \
+	  echo "bench-case $(CASE): fail, $$(grep -h -m 1 'BENCH FAIL' $(BENCH_CASE_DIR)/$(CASE)/sim.log), exit status $$status"; exit 1; \
+	else echo "bench-case $(CASE): fail, $$verdict"; exit 1; fi
