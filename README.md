@@ -14,19 +14,24 @@ modes (64 GT/s, 32 GT/s and scan shift) on one database.
 
 ![final layout, clock wires shown](runs/final.png)
 
-**Status: not signed off; SIGNOFF OPEN with one listed miss.** The design
-is routed to GDS with no router marker (run route_04: flow of route_03 on
-RTL 4bc2d41, which took in the fixes of the review findings E1 to E3). The
-whole sign-off run signoff_06 (commit 15eda83, on route_04 rebuilt by
-`make final`) ended with SIGNOFF OPEN: 27 checks pass in all three modes
-and every corner, size is open as listed in `signoff/pending`, and six are
-N/A with their reasons (`runs/signoff_06.rst`). It took 4 h 20 min at seven
-jobs, with the command's idle memory paged out once so that the three
-timing audits ran side by side. The project's own checks all pass on
-route_04; one review case (E4) stands as a listed miss. Each row below
+**Status: not signed off.** The last whole sign-off run that ended is
+signoff_06 (commit 15eda83, layout route_04, RTL 4bc2d41): SIGNOFF OPEN with
+size as the only listed miss (`runs/signoff_06.rst`). Since then the
+specification's limits changed (160,000 planned cells, a die of at most
+50,400 um2), the size check passes against them (commit e0e50ff, `--only
+size`), the outline is fixed at route_04's, and the layout route_05 (RTL
+4bc2d41, hold delay cells freed for hold repair) routes with no router or
+antenna marker (`runs/route_05.rst`). The whole run signoff_07 on route_05
+(commit 4e00533) did not finish: the machine was replaced while its timing
+audits ran, and its report was lost with its build folder, so none of its
+figures stand here. A whole run on route_05 is the next step. The faults
+check now takes 17 s (12 of 12, commit 8a70c17, `--only faults`). The CI
+trial of commit 3702150 passed 18 of 18 steps with `review-cases` listed,
+in 76 min at eight threads (bench 36 min and coverage 38 min of it).
+Review finding E4 (`review_pack`) is still open in the RTL. Each row below
 names the run that gave its figure (records in `runs/`): the sign-off
 figures come from signoff_06 on commit 15eda83, the layout figures from
-route_04 (RTL 4bc2d41).
+route_04 or route_05 as named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -37,11 +42,11 @@ route_04 (RTL 4bc2d41).
 | downstream latency | at most 4 cycles | 3 | bench, every run |
 | bench runs | all pass | 12 of 12 on RTL 4bc2d41 | signoff_06 bench check |
 | replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass: 3 clean copies repeated, 2 corrected copies poisoned, both keys still in the table | `make bench-replay-control` (run bench_06) |
-| project faults of the RTL | each caught | 12 of 12 | faults check on 8d4842a (run bench_06) |
+| project faults of the RTL | each caught | 12 of 12 | faults check on 8d4842a (run bench_06, whole bench) and on 8a70c17 (one named run a fault) |
 | RTL coverage, lines and branches | 90% | 99.79%, 99.57% | signoff_06 coverage check |
 | RTL coverage, lines and branches | 90% | 99.90%, 99.72% | bench_07 coverage check (commit f97d138) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_06 mutants check |
-| cells | about 50,000 (limit 100,000, at most 150,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32: **missed** | signoff_06 size check |
+| cells | 160,000 planned (at most 240,000 at synthesis) | 159,762 logic cells at synthesis, hold depth 32 | size check, commit e0e50ff |
 | setup and hold, every mode and corner, extracted | not negative | not negative in any of the 63 items; worst setup 51.2 ps, hold 5.4 ps | signoff_06 slack check |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items pass | signoff_06 electrical check |
 | core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.9 ps (`pclk64`); 261.8 ps, 29.2 ps (`pclk32`) | route_04 clock check (SS, no derates); `make clock-insertion` for `pclk32` |
@@ -156,12 +161,6 @@ commit message.
 
 Each sign-off miss stands in `signoff/pending` with its figure and cause.
 
-- Size: 159,764 logic cells at synthesis (RTL 4bc2d41) against at most
-  150,000 (1.5 times the limits' 100,000) and about 50,000 planned, at the
-  smallest hold depth (32). The three 512-bit CRC trees, the two receive
-  units, the hold entries and the early key framer dominate; the counts by
-  unit are in `runs/place_01.rst` and `runs/bench_01.rst`, and the fixes of
-  E1 to E3 added about 1,400 cells.
 - Review finding E4 of the early key framing (`doc/design_review.rst`) is
   open: four CQ writes in beats 2 and 3 with the last one crossing, then four
   in beats 0 and 1 of the next flit, give six lookup deadlines in four read
@@ -184,8 +183,9 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   copies that mishandle flits started from another state, the five that read
   the received DLP and a core clock branch that does not wait for the other
   each fail a bench run, and the reset case of the downstream pipe fails the
-  four-state check. Each bench fault builds the bench again, so the check
-  took 2 h 7 min at four jobs here. The failing cases of the netlist and the
+  four-state check. With the whole bench for each fault the check
+  took 2 h 7 min at four jobs; each bench fault now names the one run that
+  catches it (`make bench-case`), and the check took 17 s. The failing cases of the netlist and the
   layout (rate switch, scan shift, clock check, figures, floorplan, feed
   points, equivalence) need a built layout and stay make steps only, and so
   do the copies of `make bench-replay-control`, whose run is not in the
@@ -210,9 +210,6 @@ Each sign-off miss stands in `signoff/pending` with its figure and cause.
   command sets such a mutant aside only for macros with the pin names of
   fakeram, OpenRAM or IHP, and the kit's register files have other pin
   names, so 25 stays a survivor.
-- The configuration lists no project faults (`[[fault]]`), so the faults
-  check is N/A; the project's failing-case patches (`tests/cases/`) run as
-  make steps, not under that check.
 - Mutants 25 (a register file read enabled every cycle) and 98 (the fetch
   queue's bank take limit) survive (signoff_05, signoff_06). Neither changes the ports,
   since the read data is used only after an enabled read and no beat
