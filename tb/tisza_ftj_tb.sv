@@ -4050,6 +4050,10 @@ module tisza_ftj_tb;
   endtask
 
   // TEST SELECTION
+  // Each test runs in a process of its own, so that a compiled simulation
+  // builds every test as a separate function instead of one large one.
+  bit test_started;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -4061,25 +4065,132 @@ module tisza_ftj_tb;
     if (ftj_model_pkg::self_check(seed) != 0)
       fail("reference model self-check");
     start();
-    case (test_name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "rate": test_rate();
-      "replay": test_replay();
-      "replay_corrupt": test_replay_corrupt();
-      "errors": test_errors();
-      "table": test_table();
-      "straddle": test_straddle();
-      "hold": test_hold();
-      "sets": test_sets();
-      "dlp": test_dlp();
-      "review_desync": test_review_desync();
-      "review_dlp": test_review_dlp();
-      "review_tail": test_review_tail();
-      "review_pack": test_review_pack();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish();
+    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack"}))
+    begin
+      fail($sformatf("unknown test %s", test_name));
+      finish();
+    end
+    test_started = 1;
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "rate") begin
+      test_rate();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "replay") begin
+      test_replay();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "replay_corrupt") begin
+      test_replay_corrupt();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "table") begin
+      test_table();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "straddle") begin
+      test_straddle();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hold") begin
+      test_hold();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sets") begin
+      test_sets();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "dlp") begin
+      test_dlp();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_desync") begin
+      test_review_desync();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_dlp") begin
+      test_review_dlp();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_tail") begin
+      test_review_tail();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_pack") begin
+      test_review_pack();
+      finish();
+    end
   end
 
 endmodule
