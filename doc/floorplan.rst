@@ -39,10 +39,10 @@ check holds the placed die to these settings (``outline.fixed``).
      - 183.600 x 274.320 um, 50,365.2 um2
    * - cells and macros at synthesis (route_04)
      - 25,620 um2, 51.9% of the core
-   * - utilization after the scan swap and taps (route_04)
+   * - utilization after the scan swap and taps (route_04, route_05)
      - 56.55%
-   * - utilization final (route_04)
-     - 61.62%
+   * - utilization final (route_05, release 1.0, with the hold delay cells)
+     - 60.77%
 
 Cells by unit
 -------------

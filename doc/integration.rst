@@ -6,18 +6,18 @@ host-side PHY on its west edge and the device-side PHY on its east edge. The
 PHYs abut the block, and the analyzer's trace bus runs straight through it
 from the capture block below to trace memory above. These notes give what
 chip integration must provide and what it can rely on. Every figure names
-the run or make target that gave it, on the routed database of run route_04
+the run or make target that gave it, on the routed database of release 1.0
+(layout route_05, rebuilt from commit b76dca2 by the release run signoff_08)
 unless another run is named.
 
 Outline and pins
 ----------------
 
-The outline is fixed. The die is 183.6 x 274.32 um (route_04, the abstract's
-``SIZE``). Every pin lies on the die edge, on M4 and M6 on the west and east
+The outline is fixed. The die is 183.6 x 274.32 um (the abstract's ``SIZE``). Every pin lies on the die edge, on M4 and M6 on the west and east
 edges and on M5 and M7 on the south and north edges, and neighbouring pins
 alternate between the two layers of their edge.
 
-.. list-table:: Pins by edge (route_04, ``make views``)
+.. list-table:: Pins by edge (``make views``)
    :header-rows: 1
 
    * - edge
@@ -74,7 +74,7 @@ nearest M9 strap of its net at five points, 120 feed points a rail.
 ``scripts/power_sources.py`` writes these points from the floorplan, and
 ``make power-sources`` checks that the sign-off configuration holds them.
 
-.. list-table:: Static drop (run signoff_06, limit 3% of 0.7 V = 21 mV)
+.. list-table:: Static drop (run signoff_08, limit 3% of 0.7 V = 21 mV)
    :header-rows: 1
 
    * - rail
@@ -107,7 +107,7 @@ is asynchronous to the core and feeds only the two trace stages,
 The table gives the insertion from the clock pin to the registers and macro
 clock pins of each tree, with the specification's driving cell
 (``BUFx4_ASAP7_75t_R``) on the pin and without derates, each rate in its own
-mode and each corner read alone (``make clock-insertion``, route_04). The chip balances the PHYs'
+mode and each corner read alone (``make clock-insertion``). The chip balances the PHYs'
 and the trace neighbours' clocks against these figures. The port budgets
 count from the mean arrival at the registers, which lies between the two
 columns.
@@ -123,26 +123,26 @@ columns.
      - FF earliest
      - FF latest
    * - ``pclk64`` (core tree)
-     - 229.8
+     - 230.5
      - 259.7
-     - 176.3
-     - 199.8
+     - 176.8
+     - 199.9
      - 147.7
-     - 168.7
+     - 168.8
    * - ``pclk32`` (core tree)
-     - 232.6
-     - 261.8
-     - 178.4
+     - 233.1
+     - 261.6
+     - 178.7
      - 201.2
-     - 149.4
+     - 149.3
      - 169.9
    * - ``trace_clk``
-     - 205.4
-     - 221.1
-     - 159.7
-     - 173.0
-     - 135.9
-     - 147.9
+     - 206.1
+     - 221.4
+     - 160.8
+     - 173.2
+     - 137.0
+     - 148.1
 
 The specification's budget is 350 ps of insertion and 80 ps of skew for
 each tree. The insertion of the register files' clock pins rests on their
@@ -156,41 +156,42 @@ The PIPE ports take 40% of the period outside the block (400 ps at 64 GT/s,
 ports 4 ns, each counted from the mean clock arrival at the block's
 registers. The minimum delay outside every port is 0 from that arrival,
 because the PHYs and the trace neighbours abut the block and no minimum was
-specified. Hold repair therefore put a buffer chain on almost every receive
-bit (``make input-hold``, route_04, chain delays at FF):
+specified. Hold repair therefore put 2,905 of its 4,041 cells, buffers and
+the kit's hold delay cells, in chains behind the input ports (``make
+input-hold``, chain delays at FF):
 
-.. list-table:: Hold buffers behind the input ports
+.. list-table:: Hold cells behind the input ports
    :header-rows: 1
 
    * - ports
-     - buffers
+     - cells
      - area (um2)
      - mean chain (ps)
      - longest chain (ps)
    * - ``hrx_data``
-     - 2,081
-     - 200.4
-     - 64.4
-     - 80.2
+     - 1,306
+     - 95.9
+     - 56.9
+     - 74.3
    * - ``drx_data``
-     - 1,972
-     - 186.2
-     - 60.9
-     - 69.6
+     - 923
+     - 74.0
+     - 51.6
+     - 68.0
    * - ``trc_in_data``
-     - 2,053
-     - 183.4
-     - 60.2
-     - 70.9
+     - 650
+     - 60.3
+     - 45.8
+     - 61.3
    * - ``scan_in``
-     - 56
-     - 5.3
-     - 54.4
-     - 63.8
+     - 26
+     - 2.1
+     - 48.0
+     - 61.5
 
 If the chip can guarantee a minimum delay outside the PIPE receive ports,
-hold repair needs that much less delay on each of them. A guaranteed 81 ps
-at FF covers the longest chain, so all 4,053 buffers (386.6 um2) on
+hold repair needs that much less delay on each of them. A guaranteed 75 ps
+at FF covers the longest chain, so all 2,229 cells (169.9 um2) on
 ``hrx_data`` and ``drx_data`` could go, and a smaller guarantee shortens
 each chain by about its own value. These savings are estimated from the
 chain delays, and no layout was repaired against a larger minimum.
@@ -252,12 +253,12 @@ The PHYs and the exerciser must follow the handshake of the specification
 Both PHY clocks must run throughout. While the core clock moves it stays
 low for up to 7.5 ns (64 to 32 GT/s) or 3.0 ns (32 to 64 GT/s), and
 ``rate_ack`` follows ``rate_sel`` after 36.7 to 72.1 ns, depending on when
-the last flit ends. These figures come from the netlist simulations of
-route_04, which switch each way at every beat phase of a running flit and
+the last flit ends. These figures come from the netlist simulations of the
+released database, which switch each way at every beat phase of a running flit and
 with idle links where one PHY starts a flit in cycle 0, 3 or 7 after the
 change, at two phases of ``pclk32`` against ``pclk64``:
 
-.. list-table:: Rate switch on the final netlist (route_04)
+.. list-table:: Rate switch on the final netlist (run signoff_08)
    :header-rows: 1
 
    * - run
@@ -270,7 +271,7 @@ change, at two phases of ``pclk32`` against ``pclk64``:
      - 1,008 each way, each out once and in order
    * - ``make rate-switch-sdf``, SS delays
      - 30 of 30 pass
-     - 525 and 475 at the mux output, 531 and 469 at a leaf
+     - 527 and 473 at the mux output, 533 and 467 at a leaf
      - 1,008 each way, each out once and in order
    * - ``make rate-switch-sdf``, FF delays
      - 30 of 30 pass
@@ -279,7 +280,7 @@ change, at two phases of ``pclk32`` against ``pclk64``:
 
 With gate delays the shortest pulses during the switches equal those of the
 steady 64 GT/s clock. The tree's unequal rise and fall delays already give
-the steady clock low phases of 469 ps (SS) and 481 ps (FF) at a leaf, below
+the steady clock low phases of 467 ps (SS) and 481 ps (FF) at a leaf, below
 the specification's 500 ps, and the check holds switch pulses to the steady
 clock's own widths where those are shorter. In the runs with delays the PHYs
 launch 100 ps after the core clock reaches the leaf, as the port budgets
@@ -342,7 +343,7 @@ the chip applies its own OCV to it.
 ``make views`` ends with these checks, each seen to fail in ``make
 views-test`` on the case named:
 
-.. list-table:: Checks of the views (route_04)
+.. list-table:: Checks of the views (run signoff_08)
    :header-rows: 1
 
    * - check
@@ -356,12 +357,12 @@ views-test`` on the case named:
      - the hand-off SDC, which has them
    * - clock-to-output of ``htx_data[0]`` and minimum period fall from SS
        to TT to FF
-     - late fall 380.5, 278.8 and 224.0 ps at 64 GT/s
+     - late fall 381.2, 279.9 and 225.6 ps at 64 GT/s
      - the SS model in place of the FF one
    * - each model's clock-to-output of eight outputs (PIPE, ``rate_ack``,
        trace, ring), early and late, against the final database at the same
        corner with the hand-off SDC and its drivers
-     - 192 arcs, at most 0.67 ps apart (tolerance 1% or 2 ps)
+     - 192 arcs, each within the tolerance of 1% or 2 ps
      - the FF model against the SS report
    * - the SDC files stand alone
      - 9,483, 9,483 and 9,484 resolved constraints
