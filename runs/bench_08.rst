@@ -4,8 +4,7 @@ Bench run 08: one process a test
 The sign-off bench, coverage and mutant checks each compile the testbench
 with the design, and in the CI trial of commit 3702150 the bench and
 coverage checks ended 36 and 38 minutes into a function step of about 76
-minutes. Nearly all
-of it went into compiling one C++ function. The test selection called every
+minutes. Nearly all of it went into compiling one C++ function. The test selection called every
 test task from one initial block, the compiled simulation inlines every task
 and function into its caller, and so all fifteen tests with their helpers
 became a single timed process of about 204,000 lines (15 MB of C++), which
@@ -30,17 +29,18 @@ simulator ``make bench-case CASE=workload`` and ``make
 bench-replay-control`` pass, ``make review-cases`` gives 3 of 4 as before,
 and ``make bench-case CASE=nosuch`` fails with the unknown test.
 
-The sign-off command prints, for each check, the time from its start at
-which the check ended:
+The sign-off command prints a time for each check. Its checks start
+together and wait for cores, so for these three the time is about when each
+ended, counted from the start of the step:
 
 =================================== ================ ===================
 ``make function`` (lock, design,    before           after
 bench, coverage, mutants), eight    (CI trial of     (clean clone of
 jobs                                3702150)         6f6da91)
 =================================== ================ ===================
-bench ended                         2178 s           95 s
-coverage ended                      2282 s           106 s
-mutants ended                       not recorded     680 s
+bench                               2178 s           95 s
+coverage                            2282 s           106 s
+mutants                             not recorded     680 s
 whole step                          about 76 min     11 min 23 s
 =================================== ================ ===================
 
