@@ -86,10 +86,11 @@ lanes side by side:
   sign-off run on the placed layout, and the equivalence proof of the placed
   netlist, each with its failing case.
 
-`make function` took 11 min 23 s on a clean clone at eight jobs once the
-testbench ran each test in a process of its own (`runs/bench_08.rst`); the
-CI trial of commit 3702150, before that change, took 76 min. The whole of
-`.ci/run` has not yet run on a clean clone since the change.
+On a clean clone of commit 5e5012e, `.ci/run` passed 18 steps with
+`review-cases` listed, in 10 min 56 s at eight threads (the function lane
+655 s, placement 105 s, early sign-off 332 s, equivalence 35 s and its
+failing case 74 s). The CI trial of commit 3702150 took 76 min, nearly all
+of it compiling the testbench as one process (`runs/bench_08.rst`).
 
 `make signoff` builds the layout from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
