@@ -152,6 +152,13 @@ Each miss stands in `signoff/pending` with its figure and cause.
   RTL and E5 in the bench, and E6 was corrected in the specification. `make
   review-cases-control` shows the cases of E1 to E3 failing with the fixes
   taken out of copies of the RTL.
+  A fix that frames beat b in cycle 3 + b from a feed register and compares
+  a flit's first lookup in cycle 6 made all eight lookups of `review_pack`
+  and passed the other bench runs and controls in a trial. Its trial layout
+  met timing in the flow (WNS 38.1 ps, hold 8.7 ps), but the equivalence
+  proof of its placed netlist ended with no answer in its 600 s budget, so
+  it is not in the RTL, and its trial records are not part of this
+  repository.
 - A whole sign-off run holds about 28 GB in the command's own process once
   the routing and LVS checks have read the layout, and the command starts
   the three timing audits at SS side by side only while its memory estimate
