@@ -23,8 +23,9 @@ hand-off views) and ended with
     SIGNOFF PASS tisza_ftj: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 in 3 h 28 min, within 3 h 32 min for the whole `make signoff`
-(`runs/signoff_08.rst`). All three modes sign off on the one routed database (layout route_05, RTL 4bc2d41). The project's own checks
-passed on the same database, except the review cases of the early key
+(`runs/signoff_08.rst`). All three modes sign off on the one routed
+database (layout route_05, RTL 4bc2d41). The project's own checks passed on
+the same database, except the review cases of the early key
 framing: `review_pack` (review finding E4) fails on the released RTL and
 stands as the listed miss `review-cases`. Commits after the release change
 the testbench's process structure (runs/bench_08.rst), records and
@@ -163,8 +164,9 @@ Each miss stands in `signoff/pending` with its figure and cause.
   the routing and LVS checks have read the layout, and the command starts
   the three timing audits at SS side by side only while its memory estimate
   fits. On this 47 GB machine that needed a 32 GB swap area and the
-  command's idle memory paged out by hand (`scripts/pageout.py`), in
-  signoff_06 and again in signoff_08. `make signoff` does not page.
+  command's idle memory paged out (`scripts/pageout.py`, by hand in
+  signoff_06, by a watch loop outside make and once by hand in signoff_08).
+  `make signoff` does not page.
 - Mutants 25 and 98 survive (signoff_06, signoff_08). Mutant 25 holds the
   read enable of the queue state register file at 1. The jam engine takes
   the read data only in the cycle after an enabled read, and in that cycle
