@@ -297,10 +297,9 @@ three cases failing on copies with the fixes taken out.
        four cycles, and two are dropped and counted as ``OVER_FOUR``,
        though no flit holds more than four. This was so before the cut.
      - minor
-     - Proposed: state in the specification that these packings cannot
-       follow each other at full rate, and count deadline drops under
-       ``OVER_FOUR`` in the interface description.
-     - ``review_pack``
+     - Open in the RTL. The schedule of its lookups and the copies tried
+       are in the last section.
+     - ``review_pack``, a listed miss
    * - E5
      - The bench took the sequence number and the PAYLOAD and ALIGNED flags
        from the received bytes of a corrected flit, so it raised no error
@@ -340,3 +339,67 @@ registers; the lookup deadlines; and the insertion cycles of the slots. The
 review's cases ran with one seed on the frozen RTL. No fix is in the RTL or
 has had a layout run. The fixes of E1 and of E2 and E3 were run on copies
 of the RTL, and the fix of E1 was synthesized there (run e1_fix_01).
+
+Schedule of the lookups of E4
+-----------------------------
+
+A probe on the table's read and compare stages, in ``+test=review_pack`` at
+seed 1 on the RTL of release 1.0, gave this schedule, in cycles of the first
+flit (the second flit's cycle c is the first flit's c + 4). A CQ write that
+starts in beat b must be read by cycle 8 + b and compared by 9 + b, and the
+crossing write is judged by beat 0 of the second flit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 20
+
+   * - CQ write
+     - key in
+     - framed, read, compared
+     - deadline: read, compared
+   * - DW 32
+     - beat 2
+     - 7, 8, 9
+     - 10, 11
+   * - DW 40
+     - beat 2
+     - 7, 9, 10
+     - 10, 11
+   * - DW 48
+     - beat 3
+     - 8, 10, 11
+     - 11, 12
+   * - DW 56, crossing
+     - next flit, beat 0
+     - 9, 11, 12
+     - 12, 13
+   * - next flit DW 5
+     - beat 0
+     - 9, 12, 13
+     - 12, 13
+   * - next flit DW 13
+     - beat 1
+     - 10, dropped in 11
+     - 12, 13
+   * - next flit DW 21
+     - beat 1
+     - 10, 13, 14
+     - 13, 14
+   * - next flit DW 29
+     - beat 2
+     - 11, dropped in 12
+     - 13, 14
+
+The compare cycles are 9 to 14, six of them, not 8 to 14 as first read.
+The five lookups of the second flit also wait for its changeable flag,
+registered in its cycle 6, so they can be compared only from its cycle 7
+(11 of the first flit), which leaves four cycles for five. Eight lookups
+need a key of beat 2 framed by cycle 5 and the second flit's flag by its
+cycle 5. Copies of the RTL were run on review_pack in the simulator:
+framing a cycle earlier with compares from cycle 7 or from cycle 6, and
+framing two cycles earlier with compares from cycle 7, each made seven
+lookups with ``OVER_FOUR`` 1. Framing two cycles earlier (beat b in 3 + b,
+from a register loaded from receive buffer stage 2) with compares from cycle
+6 made all eight. That copy passed the other bench runs and controls and
+met timing in a trial layout, but the equivalence proof of its placed
+netlist gave no answer within its budget, so it is not in the RTL.
