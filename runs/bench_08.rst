@@ -6,7 +6,7 @@ with the design, and in the CI trial of commit 3702150 the bench and
 coverage checks ended 36 and 38 minutes into a function step of about 76
 minutes. Nearly all of it went into compiling one C++ function. The test selection called every
 test task from one initial block, the compiled simulation inlines every task
-and function into its caller, and so all fifteen tests with their helpers
+and function into its caller, and so all fifteen tests with the tasks they call
 became a single timed process of about 204,000 lines (15 MB of C++), which
 no compiler job can split. On this machine the bench check alone took 30 min
 41 s, nearly all of it in compiling that file (``signoff run ... --only bench
