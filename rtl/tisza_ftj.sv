@@ -257,6 +257,15 @@ module tisza_ftj #(
   logic         early_complete;
   logic [511:0] early_raw;
   logic [47:0]  early_dlp;
+  logic         early_late;
+  logic         early_suspect;
+  logic         up_tap_valid;
+  logic         up_tap_sof;
+  logic [1:0]   up_tap_index;
+  logic         up_tap_complete;
+  logic [511:0] up_tap_raw;
+  logic [47:0]  up_tap_dlp;
+  logic         up_tap_clean;
   logic         rx_valid;
   logic         rx_sof;
   logic [1:0]   rx_index;
@@ -267,6 +276,7 @@ module tisza_ftj #(
   logic         rx_verdict_valid;
   logic         rx_verdict_good;
   logic         rx_verdict_corrected;
+  logic         rx_check_good;
   logic         rx_busy;
   logic         rx_count_flits;
   logic         rx_count_corrected;
@@ -278,12 +288,21 @@ module tisza_ftj #(
     .in_valid          (drx_valid),
     .in_sof            (drx_sof),
     .in_data           (drx_data),
-    .tap_valid         (early_valid),
-    .tap_sof           (early_sof),
-    .tap_index         (early_index),
-    .tap_complete      (early_complete),
-    .tap_raw           (early_raw),
-    .tap_dlp           (early_dlp),
+    .front_suspect     (early_suspect),
+    .front_valid       (early_valid),
+    .front_sof         (early_sof),
+    .front_index       (early_index),
+    .front_complete    (early_complete),
+    .front_raw         (early_raw),
+    .front_dlp         (early_dlp),
+    .front_late        (early_late),
+    .tap_valid         (up_tap_valid),
+    .tap_sof           (up_tap_sof),
+    .tap_index         (up_tap_index),
+    .tap_complete      (up_tap_complete),
+    .tap_raw           (up_tap_raw),
+    .tap_dlp           (up_tap_dlp),
+    .tap_clean         (up_tap_clean),
     .out_valid         (rx_valid),
     .out_sof           (rx_sof),
     .out_index         (rx_index),
@@ -294,6 +313,7 @@ module tisza_ftj #(
     .verdict_valid     (rx_verdict_valid),
     .verdict_good      (rx_verdict_good),
     .verdict_corrected (rx_verdict_corrected),
+    .check_good        (rx_check_good),
     .busy              (rx_busy),
     .count_flits       (rx_count_flits),
     .count_corrected   (rx_count_corrected),
@@ -337,6 +357,15 @@ module tisza_ftj #(
     .early_complete        (early_complete),
     .early_raw             (early_raw),
     .early_dlp             (early_dlp),
+    .early_late            (early_late),
+    .early_suspect         (early_suspect),
+    .tap_valid             (up_tap_valid),
+    .tap_sof               (up_tap_sof),
+    .tap_index             (up_tap_index),
+    .tap_complete          (up_tap_complete),
+    .tap_raw               (up_tap_raw),
+    .tap_dlp               (up_tap_dlp),
+    .tap_clean             (up_tap_clean),
     .rx_valid              (rx_valid),
     .rx_sof                (rx_sof),
     .rx_index              (rx_index),
@@ -347,6 +376,7 @@ module tisza_ftj #(
     .rx_verdict_valid      (rx_verdict_valid),
     .rx_verdict_good       (rx_verdict_good),
     .rx_verdict_corrected  (rx_verdict_corrected),
+    .rx_check_good         (rx_check_good),
     .sq_base               (sq_base),
     .cq_base               (cq_base),
     .beat_valid            (beat_valid),
@@ -455,6 +485,7 @@ module tisza_ftj #(
     .beat_complete          (beat_complete),
     .beat_raw               (beat_raw),
     .beat_slot_free         (beat_slot_free),
+    .next_raw               (up_tap_raw),
     .flit_valid             (flit_valid),
     .flit_changeable        (flit_changeable),
     .flit_fillable          (flit_fillable),

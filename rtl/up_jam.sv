@@ -12,6 +12,7 @@ module up_jam #(
   input  logic         beat_complete,
   input  logic [511:0] beat_raw,
   input  logic [1:0]   beat_slot_free,
+  input  logic [511:0] next_raw,        // beat after the one at the input
 
   // FLIT DESCRIPTOR
   input  logic         flit_valid,
@@ -747,7 +748,15 @@ module up_jam #(
   assign straddle = result_offset >= 6'(TLP_DW - 7);
   assign target_id = result_tag[7:6] + {1'b0, straddle};
   assign target_ctx = target_id[0];
-  assign target_ok = ctx_active[target_ctx] && ctx_id[target_ctx] == target_id && ctx_changeable[target_ctx];
+  logic        target_start;
+  logic [2:0]  target_age;
+
+  // The first lookup of a flit can be decided in its descriptor cycle, while
+  // its context is being started. The descriptor stands in for the context.
+  assign target_start = start && start_ctx == target_ctx;
+  assign target_age = target_start ? 3'd1 : ctx_age[target_ctx];
+  assign target_ok = target_start ? (flit_id == target_id && flit_changeable)
+                                  : (ctx_active[target_ctx] && ctx_id[target_ctx] == target_id && ctx_changeable[target_ctx]);
   assign result_queue = result_key[21:16];
   assign result_policy = policy[2*result_queue +: 2];
   assign time_left = delay_threshold - result_time;
@@ -785,8 +794,8 @@ module up_jam #(
 
   assign act = result_valid && result_hit && jam_enable && result_policy != POLICY_PASS;
   assign corrupt_dw = straddle ? result_offset - 6'(TLP_DW - 7) : result_offset + 6'd7;
-  assign in_time_hold = ctx_age[target_ctx] <= 3'd4 + {1'b0, result_offset[5:4]};
-  assign in_time_corrupt = ctx_age[target_ctx] <= 3'd4 + {1'b0, corrupt_dw[5:4]};
+  assign in_time_hold = target_age <= 3'd4 + {1'b0, result_offset[5:4]};
+  assign in_time_corrupt = target_age <= 3'd4 + {1'b0, corrupt_dw[5:4]};
   assign want_corrupt = act && target_ok && in_time_corrupt && result_policy == POLICY_CORRUPT;
   assign want_hold = act && target_ok && in_time_hold && !straddle
                   && (result_policy == POLICY_REORDER || (result_policy == POLICY_DELAY && !delay_come));
@@ -805,8 +814,9 @@ module up_jam #(
   assign live_corrupt = do_corrupt ? change_mask(corrupt_dw, 1'b1) : '0;
 
   // CAPTURE OF A HELD COMPLETION
-  // The completion's first beat is in stage 2, 3 or 4 and its second, if
-  // any, one stage behind. The 8 DW are taken out of that window.
+  // The completion's first beat is in stage 0 (the input register) to 4 and
+  // its second, if any, one stage behind. The 8 DW are taken out of that
+  // window. Behind the input register is the flit buffer tap.
   logic [2:0]  capture_stage;
   logic [31:0] window [23];
   logic [31:0] shift8 [15];
@@ -814,7 +824,7 @@ module up_jam #(
   logic [31:0] shift2 [9];
   logic [31:0] shift1 [8];
 
-  assign capture_stage = ctx_age[target_ctx] - {1'b0, result_offset[5:4]};
+  assign capture_stage = target_age - {1'b0, result_offset[5:4]};
 
   always_comb begin
     for (int d = 0; d < 23; d++) begin
@@ -828,6 +838,22 @@ module up_jam #(
         for (int d = 16; d < 23; d++) begin
           window[d] = stage_data[k - 1][32*(d - 16) +: 32];
         end
+      end
+    end
+    if (capture_stage == 3'd1) begin
+      for (int d = 0; d < 16; d++) begin
+        window[d] = stage_data[1][32*d +: 32];
+      end
+      for (int d = 16; d < 23; d++) begin
+        window[d] = beat_raw[32*(d - 16) +: 32];
+      end
+    end
+    if (capture_stage == 3'd0) begin
+      for (int d = 0; d < 16; d++) begin
+        window[d] = beat_raw[32*d +: 32];
+      end
+      for (int d = 16; d < 23; d++) begin
+        window[d] = next_raw[32*(d - 16) +: 32];
       end
     end
     for (int d = 0; d < 15; d++) begin
@@ -942,9 +968,9 @@ module up_jam #(
         if ((do_hold || do_corrupt) && free_entry == 6'(i)) begin
           entry_state[i] <= do_hold ? ENTRY_HELD : ENTRY_CORRUPT;
           entry_has_orig[i] <= 1'b1;
-          entry_orig[i] <= ctx_fsn[target_ctx];
+          entry_orig[i] <= target_start ? flit_fsn : ctx_fsn[target_ctx];
           entry_dw[i] <= do_hold ? result_offset : corrupt_dw;
-          entry_rank[i] <= ctx_rank[target_ctx];
+          entry_rank[i] <= target_start ? 3'd0 : ctx_rank[target_ctx];
           entry_time[i] <= hold_release;
           entry_due[i] <= do_hold && hold_due;
           entry_order[i] <= batch_tail;
@@ -1073,9 +1099,9 @@ module up_jam #(
         ctx_changeable[c] <= flit_changeable;
         ctx_regen[c] <= flit_changeable || (flit_replay_clean && has_record);
         ctx_poison[c] <= 1'b0;
-        ctx_rank[c] <= '0;
-        ctx_remove[c] <= flit_replay_clean ? replay_remove : '0;
-        ctx_corrupt[c] <= flit_replay_clean ? replay_corrupt : '0;
+        ctx_rank[c] <= ((do_hold || do_corrupt) && target_ctx == 1'(c)) ? 3'd1 : 3'd0;
+        ctx_remove[c] <= (flit_replay_clean ? replay_remove : '0) | ((target_ctx == 1'(c)) ? live_remove : '0);
+        ctx_corrupt[c] <= (flit_replay_clean ? replay_corrupt : '0) | ((target_ctx == 1'(c)) ? live_corrupt : '0);
       end else begin
         if (replay_busy && replay_ctx == 1'(c)) begin
           ctx_remove[c] <= ctx_remove[c] | replay_remove;

@@ -3,13 +3,24 @@ module up_parse (
   input  logic         clk,
   input  logic         rst,
 
-  // RECEIVE UNIT, FLIT BUFFER TAP
+  // RECEIVE UNIT, EARLY PARSE FEED
   input  logic         early_valid,
   input  logic         early_sof,
   input  logic [1:0]   early_index,
   input  logic         early_complete,
   input  logic [511:0] early_raw,
   input  logic [47:0]  early_dlp,
+  input  logic         early_late,      // fed from buffer stage 4, beat b in cycle 5 + b
+  output logic         early_suspect,   // last flit may leave the two boundary states apart
+
+  // RECEIVE UNIT, FLIT BUFFER TAP
+  input  logic         tap_valid,
+  input  logic         tap_sof,
+  input  logic [1:0]   tap_index,
+  input  logic         tap_complete,
+  input  logic [511:0] tap_raw,
+  input  logic [47:0]  tap_dlp,
+  input  logic         tap_clean,
 
   // RECEIVE UNIT
   input  logic         rx_valid,
@@ -22,6 +33,7 @@ module up_parse (
   input  logic         rx_verdict_valid,
   input  logic         rx_verdict_good,
   input  logic         rx_verdict_corrected,
+  input  logic         rx_check_good,   // verdict of the flit whose beat 0 is here
 
   // CONFIGURATION
   input  logic [63:22] sq_base,
@@ -73,6 +85,8 @@ module up_parse (
 
   import ftj_pkg::*;
 
+  localparam int PENDING = 5;
+
   // Header of the last TLP of a beat, kept until the next parsed beat
   // completes its first eight DW (or four for a read).
   typedef struct packed {
@@ -88,7 +102,8 @@ module up_parse (
   typedef struct packed {
     logic        valid;
     logic        main;          // framed by the main parse
-    logic [1:0]  slack;         // further cycles it may wait
+    logic [2:0]  slack;         // further cycles it may wait
+    logic [1:0]  hold;          // cycles before it may be issued
     logic [21:0] key;
     logic [7:0]  tag;
     logic [1:0]  gate;          // youngest flit whose verdict it waits for
@@ -98,8 +113,12 @@ module up_parse (
   logic [9:0]  expected;
   logic        in_step;
   logic [1:0]  flit_counter;
+  logic [9:0]  early_expected;          // as it is once the flit in the main parse is done
+  logic        early_in_step;
 
   // FLIT STATE, SET AT BEAT 0
+  logic [1:0]  cur_id;                  // flit at the first main stage
+  logic        s2_sof;                  // beat 0 at the second main stage
   logic        cur_changeable_q;
   logic [1:0]  cur_id_q;
   logic [2:0]  cq_count_q;
@@ -122,7 +141,9 @@ module up_parse (
   open_t       early_run_open;
   open_t       early_commit_open;
   logic        early_beat3_changeable_q;
-  logic        early_fresh;             // early state committed in the cycle before
+  logic        early_fresh;             // early state committed, main state not yet
+  logic [1:0]  early_span;              // cycles left before the main state is committed
+  logic        early_parsed;            // last flit in the main parse is parsed
   logic [10:0] early_used_carry;
   open_t       early_used_open;
 
@@ -140,20 +161,26 @@ module up_parse (
   assign flit_refused = flit_known & ~flit_ok & ~flit_starting;
 
   // LOOKUP QUEUE
-  lookup_t     pending [3];
+  lookup_t     pending [PENDING];
   lookup_t     main_offer [3];
   lookup_t     main_wait;
   logic        main_active;             // the main parse issues this beat's lookups
+  logic        main_lookups_q;
+  logic        beat_in;
 
   // ---------------------------------------------------------------------------
   // STAGE 0: RECEIVED BEAT FROM THE FLIT BUFFER
   // ---------------------------------------------------------------------------
-  // Keys are framed here on the received bytes, a cycle before the corrected
-  // beat, because only clean flits are looked up and their bytes need no
-  // correction. A lookup can leave before its flit is known to be
+  // Keys are framed here on the received bytes, three cycles before the
+  // corrected beat, because only clean flits are looked up and their bytes
+  // need no correction. A lookup can leave before its flit is known to be
   // changeable, so the table is told in its compare cycle to drop it.
 
   logic        early_last;
+  logic        early_commit;
+
+  assign early_commit = early_valid && early_last && !early_sof;
+  assign early_fresh = (early_span != 2'd0) && early_parsed;
   logic [4:0]  early_area;
   logic [9:0]  early_fsn;
   logic [9:0]  early_distance;
@@ -168,19 +195,22 @@ module up_parse (
   assign early_area = early_last ? 5'd11 : 5'd16;
 
   // Sequence check on the received DLP
+  // Beat 0 of a gapless flit is here before the flit ahead of it updates
+  // the sequence state, so a copy updated a cycle earlier is used.
   assign early_fsn = {early_dlp[17:16], early_dlp[15:8]};
-  assign early_distance = early_fsn - expected;
-  assign early_in_order = in_step && (early_distance == 10'd0);
-  assign early_resync = early_dlp[DLP_ALIGNED] && (!in_step || ((early_distance != 10'd0) && !early_distance[9]));
+  assign early_distance = early_fsn - early_expected;
+  assign early_in_order = early_in_step && (early_distance == 10'd0);
+  assign early_resync = early_dlp[DLP_ALIGNED] && (!early_in_step || ((early_distance != 10'd0) && !early_distance[9]));
   assign early_accept = early_dlp[DLP_PAYLOAD] && (early_in_order || early_resync);
   assign early_changeable_now = early_complete && early_accept;
   assign early_changeable = early_sof ? early_changeable_now : early_changeable_q;
   assign early_id = early_sof ? early_counter : early_id_q;
 
   // Boundary state in use
-  // The main parse commits a flit a cycle after this stage does. A flit
-  // that follows without a gap starts from this stage's own state, and any
-  // other from the main state.
+  // The main parse commits a flit three cycles after this stage does, or a
+  // cycle after it with a late feed. Until then a flit starts from this
+  // stage's own state, once the flit before it is known to be parsed, and
+  // otherwise from the main state.
   logic [10:0] early_carry_in;
   open_t       early_open_in;
 
@@ -333,46 +363,100 @@ module up_parse (
   // Each request is issued one a cycle in DW order. One that has run out of
   // slack has missed its beat at the muxes, so it is dropped and counted once
   // its flit is known to be changeable. Requests of a refused flit go at once.
-  lookup_t    offer [6];            // pending, then early
+  lookup_t    offer [PENDING + 3];  // pending, then early
   lookup_t    issue;
-  lookup_t    pending_next [3];
+  lookup_t    pending_next [PENDING];
+  logic [2:0] early_advance;        // cycles ahead of a feed from buffer stage 4
+  logic [1:0] early_hold;
+  logic       early_doubt;          // flit started from this stage's state after a doubtful one
+  logic       early_doubt_q;
+  logic       early_doubt_now;
+  logic [3:0] flit_doubt;
+
+  // A lookup of a flit is compared from its cycle 6, when its changeable
+  // flag is registered, or from cycle 7 when the flit may be found to have
+  // started from another state. Beat b is here in cycle 3 + b, or 5 + b
+  // with a late feed.
+  assign early_advance = early_late ? 3'd0 : 3'd2;
+  assign early_doubt = early_fresh && !early_resync && early_suspect;
+  assign early_doubt_now = early_sof ? early_doubt : early_doubt_q;
+
+  always_comb begin
+    case ({early_late, early_doubt_now, early_index})
+      4'b0000: early_hold = 2'd1;
+      4'b0100: early_hold = 2'd2;
+      4'b0101: early_hold = 2'd1;
+      default: early_hold = 2'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_valid) begin
+      early_doubt_q <= early_doubt_now;
+    end
+    if (early_valid && early_sof && early_complete) begin
+      flit_doubt[early_counter] <= early_doubt;
+    end
+  end
+
   lookup_t    main_wait_next;
   logic [1:0] drops [2][4];         // by parse (early, main) and flit identifier
 
   always_comb begin
-    offer[0] = pending[0];
-    offer[1] = pending[1];
-    offer[2] = pending[2];
-    offer[3] = '{valid: early_c0_lookup, main: 1'b0, slack: early_c0_same ? 2'd1 : 2'd2, key: early_c0_key,
-                 tag: {early_open_in.flit, early_open_in.offset}, gate: early_id};
-    offer[4] = '{valid: early_c1_lookup, main: 1'b0, slack: 2'd2, key: early_c1_key,
-                 tag: {early_id, early_index, early_c1_position}, gate: early_id};
-    offer[5] = '{valid: early_c2_lookup, main: 1'b0, slack: 2'd2, key: early_key_here[8],
-                 tag: {early_id, early_index, 4'd8}, gate: early_id};
-    for (int i = 0; i < 6; i++) begin
+    for (int n = 0; n < PENDING; n++) begin
+      offer[n] = pending[n];
+    end
+    offer[PENDING] = '{valid: early_c0_lookup, main: 1'b0, slack: (early_c0_same ? 3'd1 : 3'd2) + early_advance,
+                       hold: early_hold, key: early_c0_key, tag: {early_open_in.flit, early_open_in.offset},
+                       gate: early_id};
+    offer[PENDING + 1] = '{valid: early_c1_lookup, main: 1'b0, slack: 3'd2 + early_advance, hold: early_hold,
+                           key: early_c1_key, tag: {early_id, early_index, early_c1_position}, gate: early_id};
+    offer[PENDING + 2] = '{valid: early_c2_lookup, main: 1'b0, slack: 3'd2 + early_advance, hold: early_hold,
+                           key: early_key_here[8], tag: {early_id, early_index, 4'd8}, gate: early_id};
+    for (int i = 0; i < PENDING + 3; i++) begin
       if (flit_refused[offer[i].gate] || flit_distrusted[offer[i].gate]) begin
         offer[i].valid = 1'b0;
       end
     end
   end
 
-  // The main parse's requests come between the pending ones and the new
-  // early ones. They wait at most a cycle, in a register of their own ahead
-  // of the queue. While the main parse issues, no new early request is
-  // issued, even in a cycle in which the main parse has none, so that the
-  // main framer does not add to the queue's compaction.
+  // An early request may be issued once its hold has run out, and not while
+  // the main parse issues the lookups of an earlier flit. In that flit's
+  // beat 0 the early parse holds no request of a later flit yet, so only
+  // its later beats are looked at, from flops.
+  logic                 main_following;
+  logic [PENDING + 2:0] offer_ready;
+
+  assign main_following = beat_in && !rx_sof && main_lookups_q;
+
+  always_comb begin
+    for (int i = 0; i < PENDING + 3; i++) begin
+      offer_ready[i] = offer[i].valid && (offer[i].hold == 2'd0) && !(main_following && (offer[i].gate != cur_id_q));
+    end
+  end
+
+  // The main parse's requests come between the pending ones that are ready
+  // and the new early ones. They wait at most a cycle, in a register of
+  // their own ahead of the queue. While the main parse issues, no early
+  // request of a later flit is issued, even in a cycle in which the main
+  // parse has none, so that the main framer does not add to the queue's
+  // compaction. Requests keep their order, so one that is held holds those
+  // behind it.
   always_comb begin
     logic pending_any;
     logic issued;
     int kept;
-    pending_any = offer[0].valid || offer[1].valid || offer[2].valid;
+    pending_any = 1'b0;
+    for (int n = 0; n < PENDING; n++) begin
+      pending_any = pending_any || offer_ready[n];
+    end
     issue = '0;
     main_wait_next = '0;
     for (int g = 0; g < 4; g++) begin
       drops[0][g] = 2'd0;
       drops[1][g] = 2'd0;
     end
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < PENDING; n++) begin
       pending_next[n] = '0;
     end
 
@@ -386,28 +470,30 @@ module up_parse (
         if (!issued) begin
           issue = main_offer[i];
           issued = 1'b1;
-        end else if ((main_offer[i].slack == 2'd0) || main_wait_next.valid) begin
+        end else if ((main_offer[i].slack == 3'd0) || main_wait_next.valid) begin
           drops[1][main_offer[i].gate] = drops[1][main_offer[i].gate] + 2'd1;
         end else begin
           main_wait_next = main_offer[i];
-          main_wait_next.slack = 2'd0;
+          main_wait_next.slack = 3'd0;
         end
       end
     end
 
     // Pending queue and early parse
-    issued = main_wait.valid || (!pending_any && main_active);
+    issued = main_wait.valid;
     kept = 0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < PENDING + 3; i++) begin
       if (offer[i].valid) begin
-        if (!issued) begin
+        if (!issued && offer_ready[i]) begin
           issue = offer[i];
           issued = 1'b1;
-        end else if ((offer[i].slack == 2'd0) || (kept == 3)) begin
+        end else if ((offer[i].slack == 3'd0) || (kept == PENDING)) begin
           drops[0][offer[i].gate] = drops[0][offer[i].gate] + 2'd1;
         end else begin
+          issued = 1'b1;
           pending_next[kept] = offer[i];
-          pending_next[kept].slack = offer[i].slack - 2'd1;
+          pending_next[kept].slack = offer[i].slack - 3'd1;
+          pending_next[kept].hold = (offer[i].hold == 2'd0) ? 2'd0 : offer[i].hold - 2'd1;
           kept = kept + 1;
         end
       end
@@ -415,8 +501,10 @@ module up_parse (
   end
 
   // Early boundary state
-  // The committed state follows the main parse's decision for the flit,
-  // which is known by its beat 3 here.
+  // The state at beat 3 is kept whatever the main parse decides for the
+  // flit. The decision is made with the flit's beat 0 in the main parse, in
+  // the cycle of this commit or before it, and selects the state at the
+  // start of the next flit.
   always_ff @(posedge clk) begin
     if (rst) begin
       early_counter <= 2'd0;
@@ -428,10 +516,14 @@ module up_parse (
       early_run_open.valid <= 1'b0;
       early_commit_open.valid <= 1'b0;
       early_beat3_changeable_q <= 1'b0;
-      early_fresh <= 1'b0;
+      early_span <= 2'd0;
     end else begin
       early_beat3_changeable_q <= early_valid && early_last && early_changeable;
-      early_fresh <= early_valid && early_last && !early_sof && parse_ok_q;
+      if (early_commit) begin
+        early_span <= early_late ? 2'd1 : 2'd3;
+      end else if (early_span != 2'd0) begin
+        early_span <= early_span - 2'd1;
+      end
       if (early_valid) begin
         early_changeable_q <= early_changeable;
         early_id_q <= early_id;
@@ -441,7 +533,7 @@ module up_parse (
         if (early_sof && early_complete) begin
           early_counter <= early_counter + 2'd1;
         end
-        if (early_last && !early_sof && parse_ok_q) begin
+        if (early_last && !early_sof) begin
           early_commit_carry <= early_carry_out;
           early_commit_open <= early_open_out;
         end
@@ -466,13 +558,13 @@ module up_parse (
     if (rst) begin
       lookup_valid <= 1'b0;
       main_wait.valid <= 1'b0;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < PENDING; n++) begin
         pending[n].valid <= 1'b0;
       end
     end else begin
       lookup_valid <= issue.valid;
       main_wait.valid <= main_wait_next.valid;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < PENDING; n++) begin
         pending[n] <= pending_next[n];
       end
     end
@@ -487,38 +579,47 @@ module up_parse (
     match_main <= lookup_main;
     main_wait.main <= main_wait_next.main;
     main_wait.slack <= main_wait_next.slack;
+    main_wait.hold <= main_wait_next.hold;
     main_wait.key <= main_wait_next.key;
     main_wait.tag <= main_wait_next.tag;
     main_wait.gate <= main_wait_next.gate;
   end
 
-  // The earliest lookup of a flit is read in its cycle 6 and compared in
-  // cycle 7, the first cycle in which its verdict is registered.
+  // The earliest lookup of a flit is read in its cycle 5 and compared in
+  // cycle 6, the first cycle in which its verdict is registered.
   assign lookup_cancel = !(flit_known[match_gate] && flit_ok[match_gate]
                            && (match_main || flit_trusted[match_gate]));
 
   // Beat stream
+  // The beats come from the flit buffer tap. The free slots of a beat framed
+  // here two cycles earlier wait for it.
+  logic [1:0] slot_delay_valid;
+  logic [1:0] slot_delay [2];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
+      slot_delay_valid <= 2'b00;
     end else begin
-      beat_valid <= early_valid;
+      beat_valid <= tap_valid;
+      slot_delay_valid <= {slot_delay_valid[0], early_valid && !early_late};
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_sof <= early_sof;
-    beat_index <= early_index;
-    beat_complete <= early_complete;
-    beat_raw <= early_raw;
-    beat_slot_free <= early_slot_free;
+    slot_delay[0] <= early_slot_free;
+    slot_delay[1] <= slot_delay[0];
+    beat_sof <= tap_sof;
+    beat_index <= tap_index;
+    beat_complete <= tap_complete;
+    beat_raw <= tap_raw;
+    beat_slot_free <= slot_delay_valid[1] ? slot_delay[1] : early_slot_free;
   end
 
   // ---------------------------------------------------------------------------
   // STAGE 1: BEAT FROM THE RECEIVE UNIT
   // ---------------------------------------------------------------------------
 
-  logic        beat_in;
   logic        last_beat;
   logic [4:0]  area;
   logic [9:0]  rx_fsn;
@@ -532,7 +633,6 @@ module up_parse (
   logic        trusted;
   logic        flit_checked;
   logic        cur_changeable;
-  logic [1:0]  cur_id;
 
   assign beat_in = rx_valid;
   assign last_beat = rx_index == 2'd3;
@@ -701,7 +801,6 @@ module up_parse (
   // from the received beat, which equals the corrected one in a clean flit,
   // so that the corrected beat drives no more loads ahead of the framer.
   logic        main_lookups;
-  logic        main_lookups_q;
   logic [31:0] raw_dw [16];
   logic [21:0] key_here [9];
   logic [21:0] c0_key;
@@ -734,13 +833,13 @@ module up_parse (
 
   always_comb begin
     main_offer[0] = '{valid: c0_cq && c0_eligible && main_lookups && (c0_same || (in_order && beat3_changeable_q)),
-                      main: 1'b1, slack: c0_same ? 2'd0 : 2'd1, key: c0_key,
+                      main: 1'b1, slack: c0_same ? 3'd0 : 3'd1, hold: 2'd0, key: c0_key,
                       tag: {open_in.flit, open_in.offset}, gate: cur_id};
     main_offer[1] = '{valid: beat_in && c1_cq && main_lookups && (first_index < 3'd4),
-                      main: 1'b1, slack: 2'd1, key: c1_key,
+                      main: 1'b1, slack: 3'd1, hold: 2'd0, key: c1_key,
                       tag: {cur_id, rx_index, c1_position}, gate: cur_id};
     main_offer[2] = '{valid: beat_in && c2_cq && main_lookups && (c1_cq ? (first_index < 3'd3) : (first_index < 3'd4)),
-                      main: 1'b1, slack: 2'd1, key: key_here[8],
+                      main: 1'b1, slack: 3'd1, hold: 2'd0, key: key_here[8],
                       tag: {cur_id, rx_index, 4'd8}, gate: cur_id};
   end
 
@@ -770,12 +869,36 @@ module up_parse (
     open_out.tail = last_beat ? rx_fix[32*4 +: 224] : rx_fix[32*9 +: 224];
   end
 
+  // Outcome for the early parse
+  // The early parse starts the next flit before this one reaches the
+  // second stage. Whether this flit is parsed, whether the two boundary
+  // states may part after it, and the sequence state after it are therefore
+  // registered here, from the receive unit's verdict of this cycle.
+  logic parse_now;
+
+  assign parse_now = rx_complete && accept && rx_check_good;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_parsed <= 1'b0;
+      early_suspect <= 1'b0;
+      early_expected <= 10'd0;
+      early_in_step <= 1'b0;
+    end else if (beat_in && rx_sof) begin
+      early_parsed <= parse_now;
+      early_suspect <= parse_now && (!rx_clean || !trusted);
+      if (parse_now) begin
+        early_expected <= rx_fsn + 10'd1;
+        early_in_step <= 1'b1;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // STAGE 1 REGISTERS
   // ---------------------------------------------------------------------------
 
   logic         s2_valid;
-  logic         s2_sof;
   logic [1:0]   s2_index;
   logic [511:0] s2_fix;
   logic [15:0]  s2_start;
@@ -937,7 +1060,22 @@ module up_parse (
   // A flit's verdict is registered in its cycle 6, with its beat 0 here. An
   // early lookup of a flit that is not changeable, or that the early parse
   // started from another state, is cancelled, so that it never clears a
-  // command entry.
+  // command entry. A flit that the early parse cannot have started from
+  // another state has its verdict registered a cycle earlier from the tap,
+  // so that its first lookup is compared in cycle 6. A clean flit's received
+  // DLP is its corrected one.
+  logic [9:0] tap_fsn;
+  logic [9:0] tap_distance;
+  logic       tap_accept;
+  logic       tap_changeable;
+
+  assign tap_fsn = {tap_dlp[17:16], tap_dlp[15:8]};
+  assign tap_distance = tap_fsn - expected;
+  assign tap_accept = tap_dlp[DLP_PAYLOAD]
+                   && ((in_step && (tap_distance == 10'd0))
+                       || (tap_dlp[DLP_ALIGNED] && (!in_step || ((tap_distance != 10'd0) && !tap_distance[9]))));
+  assign tap_changeable = tap_complete && tap_clean && tap_accept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_known <= '0;
@@ -945,6 +1083,11 @@ module up_parse (
       flit_trusted <= '0;
     end else begin
       flit_known <= flit_known & ~flit_starting;
+      if (tap_sof && tap_complete && !early_late && !flit_doubt[flit_counter]) begin
+        flit_known[flit_counter] <= 1'b1;
+        flit_ok[flit_counter] <= tap_changeable;
+        flit_trusted[flit_counter] <= 1'b1;
+      end
       if (beat_in && rx_sof && rx_complete) begin
         flit_known[flit_counter] <= 1'b1;
         flit_ok[flit_counter] <= changeable_now;
@@ -1145,7 +1288,15 @@ module up_parse (
     end
   end
 
-  assign busy = early_valid || beat_in || s2_valid || fetch_valid || lookup_valid
-             || pending[0].valid || pending[1].valid || pending[2].valid || main_wait.valid;
+  logic pending_busy;
+
+  always_comb begin
+    pending_busy = 1'b0;
+    for (int n = 0; n < PENDING; n++) begin
+      pending_busy = pending_busy || pending[n].valid;
+    end
+  end
+
+  assign busy = early_valid || beat_in || s2_valid || fetch_valid || lookup_valid || pending_busy || main_wait.valid;
 
 endmodule

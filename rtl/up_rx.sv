@@ -7,12 +7,21 @@ module up_rx
   input  logic         in_valid,
   input  logic         in_sof,
   input  logic [511:0] in_data,
+  input  logic         front_suspect,
+  output logic         front_valid,
+  output logic         front_sof,
+  output logic [1:0]   front_index,
+  output logic         front_complete,
+  output logic [511:0] front_raw,
+  output logic [47:0]  front_dlp,
+  output logic         front_late,
   output logic         tap_valid,
   output logic         tap_sof,
   output logic [1:0]   tap_index,
   output logic         tap_complete,
   output logic [511:0] tap_raw,
   output logic [47:0]  tap_dlp,
+  output logic         tap_clean,
   output logic         out_valid,
   output logic         out_sof,
   output logic [1:0]   out_index,
@@ -23,6 +32,7 @@ module up_rx
   output logic         verdict_valid,
   output logic         verdict_good,
   output logic         verdict_corrected,
+  output logic         check_good,
   output logic         busy,
   output logic         count_flits,
   output logic         count_corrected,
@@ -280,6 +290,8 @@ module up_rx
   end
 
   // VERDICT
+  assign check_good = check_valid && (out_clean || (check_correctable && check_difference == 64'd0));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       verdict_valid <= 1'b0;
@@ -287,7 +299,7 @@ module up_rx
       verdict_corrected <= 1'b0;
     end else begin
       verdict_valid <= check_valid;
-      verdict_good <= check_valid && (out_clean || (check_correctable && check_difference == 64'd0));
+      verdict_good <= check_good;
       verdict_corrected <= check_valid && check_correctable && check_difference == 64'd0;
     end
   end
@@ -347,6 +359,81 @@ module up_rx
   assign tap_complete = complete_next;
   assign tap_raw = buffer_stored[5];
   assign tap_dlp = buffer_data[2][8 * 44 +: 48];
+  assign tap_clean = error_done && clean;
+
+  // EARLY PARSE FEED
+  // The early parse takes each received beat from a register loaded from
+  // buffer stage 2, so that beat b is framed in cycle 3 + b. After a flit
+  // that may leave the early and main boundary states apart, followed by a
+  // gap of one or two cycles, the main state is not committed by cycle 3 of
+  // the next flit. The register is then loaded from stage 4 instead, and it
+  // goes back to stage 2 at a gap of three cycles, or of two after a flit
+  // that cannot part them. The beats of stage 4 that were already parsed
+  // from stage 2 are skipped at the change.
+  logic         front_late_next;
+  logic         front_skip;
+  logic         front_skip_next;
+  logic [1:0]   front_idle;             // idle cycles at stage 2, up to 3
+  logic         front_start;
+  logic         front_run;
+  logic         front_flit_complete;
+  logic [511:0] front_stored;           // inverted, as stages 2 and 4
+
+  always_comb begin
+    front_late_next = front_late;
+    if (buffer_valid[2] && buffer_sof[2]) begin
+      case (front_idle)
+        2'd0: front_late_next = front_late;
+        2'd1: front_late_next = front_late || front_suspect;
+        2'd2: front_late_next = front_suspect;
+        default: front_late_next = 1'b0;
+      endcase
+    end
+  end
+
+  assign front_skip_next = front_late_next && (front_skip || !front_late) && !(buffer_valid[4] && buffer_sof[4]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_late <= 1'b0;
+      front_skip <= 1'b0;
+      front_idle <= 2'd0;
+      front_valid <= 1'b0;
+    end else begin
+      front_late <= front_late_next;
+      front_skip <= front_skip_next;
+      if (buffer_valid[2]) begin
+        front_idle <= 2'd0;
+      end else if (front_idle != 2'd3) begin
+        front_idle <= front_idle + 2'd1;
+      end
+      front_valid <= front_late_next ? (buffer_valid[4] && !front_skip_next) : buffer_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_start <= front_late_next ? buffer_sof[4] : buffer_sof[2];
+    front_run <= front_late_next ? buffer_run[4] : buffer_run[2];
+    front_index <= front_late_next ? buffer_index[4] : buffer_index[2];
+    front_stored <= front_late_next ? buffer_stored[4] : buffer_stored[2];
+  end
+
+  // Beat 3 of the flit is in the input register, or with a late feed in
+  // buffer stage 2, while beat 0 is at the early parse.
+  logic front_done;
+
+  assign front_done = front_late ? error_done : rx_last;
+
+  always_ff @(posedge clk) begin
+    if (front_valid && front_start) begin
+      front_flit_complete <= front_done;
+    end
+  end
+
+  assign front_sof = front_valid && front_start;
+  assign front_complete = front_valid && front_run && (front_start ? front_done : front_flit_complete);
+  assign front_raw = ~front_stored;
+  assign front_dlp = front_late ? buffer_data[2][8 * 44 +: 48] : rx_data[8 * 44 +: 48];
 
   // CORRECTION OF THE LEAVING BEAT
   // The correction is applied before the output register, so that out_fix
@@ -383,6 +470,6 @@ module up_rx
 
   assign out_fix = ~out_fix_inverted;
 
-  assign busy = rx_valid || (|buffer_valid) || out_valid;
+  assign busy = rx_valid || (|buffer_valid) || front_valid || out_valid;
 
 endmodule

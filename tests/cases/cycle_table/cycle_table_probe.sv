@@ -150,8 +150,7 @@ module cycle_table_probe (
       // Commits, with beat 3 at each parse
       mark(MAIN_COMMIT, 3, u_up_parse.beat_in && u_up_parse.last_beat && !u_up_parse.rx_sof && u_up_parse.parse_ok_q
            && stage_cycle[MAIN_PARSE_STAGE_1][3] == cycle);
-      mark(EARLY_COMMIT, 3, early_valid && early_index == 2'd3 && !early_sof && u_up_parse.parse_ok_q
-           && stage_cycle[EARLY_PARSE][3] == cycle);
+      mark(EARLY_COMMIT, 3, u_up_parse.early_commit && stage_cycle[EARLY_PARSE][3] == cycle);
       mark(GAPLESS_NEXT_EARLY_PARSE, 0, early_valid && early_sof && early_raw === beat_data[4]);
 
       // Flit rows, first events after an idle start
