@@ -232,11 +232,12 @@ It was reviewed on its own, by a reader who had no part in it, from the
 requirements, the specification, the change and the RTL, with four new bench
 cases run on the RTL. The fixes of E1, E2 and E3 are in the RTL since commit
 4bc2d41, taken in under the RTL freeze with these findings as the reason, and
-the layout was rebuilt from it. E4 is open, E5 was fixed in the bench, and E6
-was a fault of the specification and is fixed there. review_pack (E4) fails
-on the RTL and stands as the listed miss ``review-cases``
-(``make review-cases``), and ``make review-cases-control`` shows the other
-three cases failing on copies with the fixes taken out.
+the layout was rebuilt from it. The fix of E4 is in the RTL since commit
+de1a489, which has had no synthesis or layout run. E5 was fixed in the bench,
+and E6 was a fault of the specification and is fixed there.
+``make review-cases`` passes all four cases, and ``make review-cases-control``
+shows the other three failing on copies with the fixes of E1 to E3 taken
+out.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +294,18 @@ three cases failing on copies with the fixes taken out.
      - ``review_tail``
    * - E4
      - Four CQ writes at DW 32, 40, 48 and 56 (the last crossing), then
-       four at DW 5, 13, 21 and 29 of the next flit: six lookups fall in
-       four cycles, and two are dropped and counted as ``OVER_FOUR``,
-       though no flit holds more than four. This was so before the cut.
+       four at DW 5, 13, 21 and 29 of the next flit: the keys of beat 2
+       are framed in cycle 7 and compared from cycle 9, so eight lookups
+       meet six compare cycles (9 to 14) before the last deadline, and two
+       are dropped and counted as ``OVER_FOUR``, though no flit holds more
+       than four. This was so before the cut.
      - minor
-     - Open in the RTL. The schedule of its lookups and the copies tried
-       are in the last section.
-     - ``review_pack``, a listed miss
+     - In the RTL since de1a489: the early parse frames beat b in 3 + b,
+       and a flit that it cannot have started from another state has its
+       changeable flag registered in cycle 5, so its first lookup is
+       compared in cycle 6. The eight lookups are compared in cycles 7 to
+       14. See the review of the fix below.
+     - ``review_pack``
    * - E5
      - The bench took the sequence number and the PAYLOAD and ALIGNED flags
        from the received bytes of a corrected flit, so it raised no error
@@ -340,66 +346,172 @@ review's cases ran with one seed on the frozen RTL. No fix is in the RTL or
 has had a layout run. The fixes of E1 and of E2 and E3 were run on copies
 of the RTL, and the fix of E1 was synthesized there (run e1_fix_01).
 
-Schedule of the lookups of E4
------------------------------
+Review of the fix of E4
+-----------------------
 
-A probe on the table's read and compare stages, in ``+test=review_pack`` at
-seed 1 on the RTL of release 1.0, gave this schedule, in cycles of the first
+The table gives the eight lookups of review_pack, in cycles of the first
 flit (the second flit's cycle c is the first flit's c + 4). A CQ write that
-starts in beat b must be read by cycle 8 + b and compared by 9 + b, and the
-crossing write is judged by beat 0 of the second flit.
+starts in beat b must be read by cycle 8 + b and compared by 9 + b. The
+crossing write is judged by beat 0 of the second flit. The cycles before
+come from a probe on the RTL of b76dca2 and those after from the same probe
+on de1a489, both in ``+test=review_pack`` at seed 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 24 20
+   :widths: 14 10 22 22 14
 
    * - CQ write
      - key in
-     - framed, read, compared
+     - before: framed, read, compared
+     - after: framed, read, compared
      - deadline: read, compared
    * - DW 32
      - beat 2
      - 7, 8, 9
+     - 5, 6, 7
      - 10, 11
    * - DW 40
      - beat 2
      - 7, 9, 10
+     - 5, 7, 8
      - 10, 11
    * - DW 48
      - beat 3
      - 8, 10, 11
+     - 6, 8, 9
      - 11, 12
    * - DW 56, crossing
      - next flit, beat 0
      - 9, 11, 12
+     - 7, 9, 10
      - 12, 13
    * - next flit DW 5
      - beat 0
      - 9, 12, 13
+     - 7, 10, 11
      - 12, 13
    * - next flit DW 13
      - beat 1
      - 10, dropped in 11
+     - 8, 11, 12
      - 12, 13
    * - next flit DW 21
      - beat 1
      - 10, 13, 14
+     - 8, 12, 13
      - 13, 14
    * - next flit DW 29
      - beat 2
      - 11, dropped in 12
+     - 9, 13, 14
      - 13, 14
 
-The compare cycles are 9 to 14, six of them, not 8 to 14 as first read.
-The five lookups of the second flit also wait for its changeable flag,
-registered in its cycle 6, so they can be compared only from its cycle 7
-(11 of the first flit), which leaves four cycles for five. Eight lookups
-need a key of beat 2 framed by cycle 5 and the second flit's flag by its
-cycle 5. Copies of the RTL were run on review_pack in the simulator:
-framing a cycle earlier with compares from cycle 7 or from cycle 6, and
-framing two cycles earlier with compares from cycle 7, each made seven
-lookups with ``OVER_FOUR`` 1. Framing two cycles earlier (beat b in 3 + b,
-from a register loaded from receive buffer stage 2) with compares from cycle
-6 made all eight. That copy passed the other bench runs and controls and
-met timing in a trial layout, but the equivalence proof of its placed
-netlist gave no answer within its budget, so it is not in the RTL.
+The reading that framing a cycle earlier and comparing from cycle 7 would
+give eight did not hold. Before the fix the compare cycles were 9 to 14, six
+of them, not 8 to 14. The five lookups of the second flit need its
+changeable flag, registered in its cycle 6, so they could be compared only
+from its cycle 7 (11 of the first flit), and four cycles are left for five.
+Eight need a key of beat 2 read in cycle 6, so framed in cycle 5, and the
+second flit's flag by its cycle 5. Three copies of the RTL were run on
+review_pack to check this: framing a cycle earlier with compares from cycle 7
+or from cycle 6, and framing two cycles earlier with compares from cycle 7,
+each made seven lookups and counted one ``OVER_FOUR``. Only framing two
+cycles earlier with compares from cycle 6 made all eight.
+
+The fix was then reviewed from the specification, the change and the RTL.
+The faults below were found on working copies of the change and fixed
+before it was committed. Each case was run on de1a489 in the bench run
+named, or worked by hand where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E4.1
+     - A CQ write starting in beat 1 or 2 is held by a result that comes
+       while its first beat is still at the jam engine's input. The capture
+       window held stages 2 to 4 only, so eight NOPs were held and the
+       completion was lost (20 of them in the run straddle).
+     - serious
+     - The window also takes the input register with stage 1 or with the
+       flit buffer tap behind it.
+     - ``+test=straddle``
+   * - E4.2
+     - A flit that the early parse started from its own state after a
+       corrected flit, or after one whose early lookups were refused, had
+       its lookups compared in cycle 6, before the framing check. Marked
+       as checked in cycle 5, it had its early lookups refused: three of
+       the four CQ writes of flit 21 in review_desync passed uncounted.
+     - serious
+     - Such a flit gets its flag in cycle 6 with the framing check, and
+       its early lookups are held so that none is compared before cycle 7.
+     - ``+test=review_desync``, ``+test=review_tail``
+   * - E4.3
+     - With beat 0 at the early parse in cycle 3, a flit after a gap of one
+       or two cycles starts before the main parse has committed the flit
+       ahead, so after a corrected flit the run of flits started from
+       another state no longer ended at an idle cycle. review_desync with
+       a one-cycle gap (``+review_gap_at=3``) failed with a held completion
+       not inserted.
+     - serious
+     - The late feed: after a flit that may part the two states and a gap
+       of one or two cycles, the early parse reads buffer stage 4 until a
+       longer gap.
+     - ``+test=review_desync +review_gap_at=N`` for N = 1, 2, 3, 5, 10 and
+       17, run by hand; no listed run reaches the late feed except
+       ``+test=dlp`` (one flit)
+   * - E4.4
+     - Beat 0 of a gapless flit reaches the early parse in cycle 7 of the
+       flit before, when that flit updates the sequence state, so the early
+       sequence check saw the state before it.
+     - serious
+     - A copy of the sequence state, and whether the flit is parsed, are
+       registered in cycle 6 from the receive unit's verdict.
+     - every run; a probe in 45 bench runs (seeds 1 to 3) saw the copy
+       equal to the state in every cycle without an update
+   * - E4.5
+     - An incomplete flit between the flit committed at beat 3 and the next
+       flit: the decision whether to use the early state must be the
+       committed flit's.
+     - minor
+     - Worked by hand. The decision is registered with each flit's beat 0
+       at the main parse, and an incomplete flit that overwrites it does so
+       only when the main parse has committed in time.
+     - by hand
+   * - E4.6
+     - Timing of the added logic was not run. The feed register adds 512
+       flops and 512 two-input muxes. The early framer's start select is
+       an AND of two flops where it was one flop, the lookup queue
+       compacts eight requests where it took six, and the jam engine's
+       decision has one more mux level and a capture window of five
+       sources where it had three.
+     - open
+     - Synthesis and a layout run on de1a489. The worst path at SS had
+       about 45 ps of slack before.
+     - not run
+
+The cases that held: straddled keys (``+test=straddle``, a CQ write at every
+start DW); gapless flits after a corrected flit, with the states agreeing
+(``+test=review_tail``) or apart for 17 flits (``+test=review_desync``);
+replayed copies, which are older than expected and so make no early lookup
+(``+test=replay``, ``+test=replay_corrupt``); flits that are not changeable,
+whose early lookups are dropped in their compare cycle by the flag of cycle 5
+(``+test=errors``, ``+test=dlp``); a crossing CQ write into a flit that is not
+changeable (``+test=review_dlp``). A flit that the early parse started from
+another state was worked through by hand as the lost earlier attempt's review
+asked: its early lookups are refused from its cycle 6, or cancelled in their
+compare cycle 7, while no early request of another flit can be issued while
+the main parse issues, because the flit before it holds none (it was
+corrected or had its own early lookups refused) and those of the flit after
+it wait. So no lookup of the main parse is dropped that the RTL before the
+fix made, and ``make bench-desync-control`` still fails on a copy that lets
+early lookups go while the main parse issues. A probe in 45 bench runs saw no
+flit whose flag was set in cycle 5 found started from another state in cycle
+6, and the lookup queue never held more than four of its five requests. On
+the late feed the pair of review_pack loses two lookups, as before the fix,
+and no run checks that.

@@ -281,24 +281,30 @@ cycle -1 is presented on ``htx`` in cycle 13, with the same ``valid`` and
      - ``drx`` input register
    * - 1 to 4
      - FEC syndromes and CRC of the received beats, flit buffer
+   * - 3 + b
+     - early parse of received beat b, loaded from buffer stage 2 into the
+       early parse's feed register: TLP boundaries, CQ write keys and free
+       slots; with the late feed (see below) beat b is here in 5 + b
    * - 5
-     - error location and value per interleave; clean verdict
-   * - 5 + b
-     - early parse of received beat b from the flit buffer: TLP boundaries,
-       CQ write keys and free slots
+     - error location and value per interleave; clean verdict; the
+       changeable flag of a flit that the early parse cannot have started
+       from another state is registered
    * - 6 + b
      - beat b corrected (beat 0 with the DLP bytes), and received beat b at
        the input of the jam engine's delay line; in cycle 6 the CRC
        contribution of the corrected bytes gives the corrected or bad
-       verdict, and the flit's changeable flag is registered
+       verdict, the changeable flag of every other flit is registered, and
+       whether the flit is parsed and the sequence state after it are
+       registered for the early parse
    * - 6 + b
      - main parse of corrected beat b: TLP boundaries over 16 DW with the
        carry from the previous beat, its CQ writes and the header left open
        by the previous beat; with beat 3 in cycle 9 the flit's boundary
        state is committed
-   * - 6 to 12
+   * - 5 to 12
      - command table lookups, one a cycle: read in cycle c, compared and
-       decided in c + 1, result registered for cycle c + 2
+       decided in c + 1 (from cycle 6), result registered for cycle c + 2;
+       the jam engine acts on the first result of a flit from its cycle 7
    * - 7
      - flit descriptor at the jam engine (its corrected replay flag in
        cycle 8)
@@ -316,14 +322,21 @@ cycle -1 is presented on ``htx`` in cycle 13, with the same ``valid`` and
 
 Keys are framed twice. Only a clean flit is looked up, and the received
 bytes of a clean flit are its corrected bytes, so the early parse frames the
-received beats a cycle ahead of the main parse and issues the lookups. The
-main parse frames the corrected beats and alone decides boundaries carried to
-the next flit, SQ fetch records, counts and the sequence state. Both carry
-the TLP boundary from flit to flit. The early parse takes its state at the
-start of a flit from the main parse, except for a flit that follows the
-previous one without a gap. Beat 0 of such a flit is at the early parse in
-cycle 9 of the flit before, when the main parse is still committing that
-flit, so it starts from the early parse's own state, committed in cycle 8.
+received beats three cycles ahead of the main parse and issues the lookups.
+The main parse frames the corrected beats and alone decides boundaries
+carried to the next flit, SQ fetch records, counts and the sequence state.
+Both carry the TLP boundary from flit to flit. The early parse keeps its own
+state at beat 3 of every flit, in cycle 6, and learns in that cycle from the
+main parse whether the flit is parsed. The main parse commits the flit in
+cycle 9, which is seen from cycle 10. A flit whose beat 0 reaches the early
+parse before that, in cycle 7, 8 or 9 of the flit before (no gap, or a gap of
+one or two cycles), starts from the early parse's own state when the flit
+before is parsed, and every other flit from the main state.
+
+The early parse checks the sequence number of a flit against a copy of the
+sequence state that is updated in cycle 6 of the flit before, a cycle ahead
+of the state itself, since beat 0 of a gapless flit reaches the early parse
+in cycle 7 of the flit before.
 
 The two states can differ only after a corrected flit whose correction moved
 a TLP start or changed the open header of a TLP that crosses the flit end.
@@ -331,24 +344,48 @@ Only the DW of that header are compared, so a correction elsewhere in the
 tail leaves the states equal. A flit that the early parse did not start from
 the state that the main parse committed stays changeable under the rules of
 Changes, but its early lookups are refused and, if already read, dropped in
-their compare cycle. The main parse issues its lookups instead, a cycle later
-(a key in beat k is read from cycle 7 + k), through a one-entry register
+their compare cycle. The main parse issues its lookups instead, later (a key
+in beat k is read from cycle 7 + k), through a one-entry register
 ahead of the lookup queue, and no new early lookup is issued while it does.
 The deadline below is unchanged, so among the throughput goal's packings the
 fourth of four CQ writes starting in beats 0 and 1 misses it in such a flit.
 In general, a CQ write whose key can then no longer be read by cycle 8 + b
 passes unjammed and is counted as ``OVER_FOUR``. Such a flit takes no held
 completions, because its free slots were found by the early parse. Beat 0 of
-the first gapless flit after it has its lookups read a cycle late too. The
+the first gapless flit after it has its lookups read a cycle late too, since
+no early lookup of a later flit is issued while the main parse issues. The
 run of such flits lasts until the two states agree again or an idle cycle
 comes, and the first flit after an idle cycle always starts from the main
 state.
 
-A lookup can be read before its flit's changeable flag is registered in
-cycle 6. The table compares the earliest lookup of a flit in cycle 7, and
+That last rule needs a late feed. Only a parsed flit that was corrected, or
+whose early lookups were refused, can leave the two states apart. When such a
+flit is followed by a gap of one or two cycles, the early parse takes the
+beats from buffer stage 4 instead of stage 2, so that beat b is at the early
+parse in cycle 5 + b and the next flit starts from the main state. The beats
+of stage 4 that were already parsed are skipped. The early parse stays on
+the late feed through gapless flits and returns to stage 2 at a gap of three
+cycles, or of two after a flit that cannot part the states. On the late feed
+a key in beat b is read from cycle 6 + b, as it was before the early parse
+was moved to stage 2.
+
+A lookup can be read before its flit's changeable flag is registered. A flit
+that the early parse cannot have started from another state (it started from
+the main state or afresh as an aligned flit, or the flit before it was parsed
+clean with its early lookups kept) has the flag registered in cycle 5 from the flit
+buffer tap, where a clean flit's received DLP is its corrected one. Its
+earliest lookup is read in cycle 5 and compared in cycle 6. Every other flit
+has the flag registered in cycle 6 with the outcome of the framing check, and
+its early lookups are held so that none is compared before cycle 7. The table
 drops every lookup of a flit that is not changeable in its compare cycle,
 before any valid bit is cleared, so a flit that is not changeable never
 clears a command entry.
+
+A result can thus reach the jam engine in cycle 7 of its flit, together with
+the flit descriptor, or in cycle 6 + b for a CQ write that starts in beat
+b >= 1. The descriptor stands in for the flit's context in that cycle, and a
+held completion is captured from the jam engine's input register (cycle
+6 + b) and the flit buffer tap behind it, as well as from the delay line.
 
 A CQ write that starts in beat b has its key in beat b + 1 when it starts at
 DW 9 to 15 of the beat, and partly in the next flit when it starts at
@@ -362,7 +399,13 @@ next flit did not follow without a gap or was not changeable, passes
 unjammed without a lookup and is counted as ``OVER_FOUR`` or ``STRADDLED``.
 The packings that the throughput goal uses meet it: four CQ writes starting
 in beats 0 and 1, or four starting in beats 2 and 3 with the last one
-crossing into the next flit.
+crossing into the next flit, also when the second packing is directly
+followed by the first. The eight lookups of that pair (at DW 32, 40, 48 and
+56, then DW 5, 13, 21 and 29 of the next flit) are read in cycles 6 to 13 of
+the first flit and compared in 7 to 14, one a cycle with no cycle to spare.
+The five lookups of the second flit, the crossing one included, need its
+changeable flag in its cycle 6. On the late feed the pair loses two of them,
+as it did before the early parse was moved to stage 2.
 
 Changes
 ~~~~~~~
@@ -723,6 +766,7 @@ RTL freeze
 
 The RTL was frozen at commit 0427b7a. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit message. One change followed: commit 4bc2d41 took in the fixes of
-the review findings E1, E2 and E3 of the early key framing, and the layout
-was rebuilt from it.
+commit message. Commit 4bc2d41 took in the fixes of the review findings E1,
+E2 and E3 of the early key framing, and the layout was rebuilt from it.
+Commit de1a489 took in the fix of finding E4, which moves the early parse
+two cycles ahead. No synthesis or layout has been run on it yet.
