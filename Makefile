@@ -344,7 +344,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_JOBS ?= 8
 TEST_STEPS := function \
   // four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
-     bench-dlp-control bench-desync-control bench-replay-control bench-rules-control \
+     bench-dlp-control bench-desync-control bench-feed-control bench-replay-control bench-rules-control \
   // place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
 
 # SIGN-OFF: the flow to GDS, then the whole sign-off run in every mode and
@@ -357,7 +357,7 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := final :: signoff-run \
   // four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
-     bench-dlp-control bench-desync-control bench-replay-control bench-rules-control power-sources power-sources-test \
+     bench-dlp-control bench-desync-control bench-feed-control bench-replay-control bench-rules-control power-sources power-sources-test \
   // scan-shift scan-shift-test rate-switch rate-switch-test rate-switch-sdf rate-switch-sdf-test \
      clock-check clock-check-test layout-figures layout-figures-test views views-test
 

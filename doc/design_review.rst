@@ -462,9 +462,10 @@ named, or worked by hand where the table says so.
      - The late feed: after a flit that may part the two states and a gap
        of one or two cycles, the early parse reads buffer stage 4 until a
        longer gap.
-     - ``+test=review_desync +review_gap_at=N`` for N = 1, 2, 3, 5, 10 and
-       17, run by hand; no listed run reaches the late feed except
-       ``+test=dlp`` (one flit)
+     - ``make bench-feed-control`` (``+test=review_desync
+       +review_gap_at=3``, which fails on a copy that never takes the late
+       feed); N = 1, 2, 5, 10 and 17 run by hand. Of the twelve listed runs
+       only ``+test=dlp`` reaches the late feed, for one flit
    * - E4.4
      - Beat 0 of a gapless flit reaches the early parse in cycle 7 of the
        flit before, when that flit updates the sequence state, so the early

@@ -55,7 +55,16 @@ BENCH_REPLAY_DIR ?= build/bench_replay
 BENCH_REPLAY_CHANGES ?= tests/cases/bench/replay_corrupt_dropped.patch tests/cases/bench/corrupt_freed_early.patch \
   tests/cases/bench/corrupt_cancelled.patch
 
-.PHONY: bench-dlp-control bench-desync-control bench-replay-control
+# LATE FEED
+# The first flit after an idle cycle must start from the main state, also
+# when the flit before it was corrected and may have parted the two boundary
+# states. review_desync with a one-cycle gap after flit 3 must fail on a copy
+# whose early parse never takes the late feed.
+BENCH_FEED_DIR ?= build/bench_feed
+BENCH_FEED_TEST ?= review_desync +review_gap_at=3
+BENCH_FEED_CHANGES ?= tests/cases/bench/late_feed_never.patch
+
+.PHONY: bench-dlp-control bench-desync-control bench-replay-control bench-feed-control
 
 bench-dlp-control:
 	$(review_inputs)
@@ -71,6 +80,11 @@ bench-replay-control:
 	$(review_inputs)
 	$(if $(strip $(BENCH_REPLAY_CHANGES)),,$(error No changes in BENCH_REPLAY_CHANGES))
 	@$(call bench_control,$(BENCH_REPLAY_DIR),replay_corrupt,$(BENCH_REPLAY_CHANGES),bench-replay-control)
+
+bench-feed-control:
+	$(review_inputs)
+	$(if $(strip $(BENCH_FEED_CHANGES)),,$(error No changes in BENCH_FEED_CHANGES))
+	@$(call bench_control,$(BENCH_FEED_DIR),$(BENCH_FEED_TEST),$(BENCH_FEED_CHANGES),bench-feed-control)
 
 # SETTLED RULES
 # Each rule that the specification settles for requests that meet, the trace reset, the rate
