@@ -23,13 +23,21 @@ hand-off views) and ended with
     SIGNOFF PASS tisza_ftj: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 in 3 h 28 min, within 3 h 32 min for the whole `make signoff`
-(`runs/signoff_08.rst`). All three modes sign off on the one routed
-database (layout route_05, RTL 4bc2d41). The project's own checks passed on
-the same database, except the review cases of the early key
+(`runs/signoff_08.rst`). All three modes sign off on the one routed database (layout route_05, RTL 4bc2d41). The project's own checks
+passed on the same database, except the review cases of the early key
 framing: `review_pack` (review finding E4) fails on the released RTL and
-stands as the listed miss `review-cases`. Commits after the release change
-the testbench's process structure (runs/bench_08.rst), records and
-documents; they leave the RTL and the layout as released. Every figure below
+was listed there as the miss `review-cases`.
+
+**After the release, main is not yet signed off.** Commit 9625645 fixes E4
+in the RTL (`runs/bench_09.rst`): the early parse frames beat b in cycle
+3 + b from a feed register, and a flit that cannot have started from
+another state has its first lookup compared in cycle 6, so all eight
+lookups of `review_pack` are made and the review cases pass 4 of 4. Its
+first layout, route_06, meets timing in the flow (WNS 38.1 ps, hold 8.7 ps,
+no router marker) and passes every own check of `make signoff`
+(`runs/route_06.rst`), but the whole sign-off command has not yet run on
+it. The testbench runs each test in a process of its own since commit
+6f6da91 (`runs/bench_08.rst`), with the same output. Every figure below
 comes from signoff_08 on commit b76dca2 unless another run is named.
 
 | target | specification | measured | run |
@@ -65,7 +73,8 @@ comes from signoff_08 on commit b76dca2 unless another run is named.
 | rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps high and low at the root and a leaf; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (527 and 473 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_08 |
 | hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 1% or 2 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, signoff_08 |
 | control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_08 |
-| review cases of the early key framing | all pass | 3 of 4: **missed** (`review_pack`, E4) | `make review-cases`, signoff_08 |
+| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 4 of 4 on RTL 9625645 after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
+| layout of the fix of E4 (route_06) | whole sign-off | flow: WNS 38.1 ps, hold 8.7 ps, 0 router violations; own checks pass; **whole sign-off not yet run** | route_06 |
 
 ## Building and testing
 
@@ -79,7 +88,8 @@ lanes side by side:
   against the RTL, and the four controls of the testbench: the run `dlp` must
   fail on each copy that reads the received DLP bytes, `review_desync` on each
   copy that mishandles the flits that the early parse started from another
-  state, `replay_corrupt` on each copy that loses a corruption on a replayed
+  state and, after a one-cycle gap, on a copy whose early parse never takes
+  the late feed (`make bench-feed-control`), `replay_corrupt` on each copy that loses a corruption on a replayed
   copy, and each settled rule of the specification has a copy of the RTL that
   breaks it and a run that must catch it (`make bench-rules-control`);
 - synthesis and placement with the floorplan check, the check that the
@@ -121,11 +131,12 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 
 ## RTL freeze
 
-The RTL was frozen at commit 0427b7a. One change has followed, with its
-reason in the commit message: commit 4bc2d41 took in the fixes of the review
-findings E1, E2 and E3 of the early key framing (`doc/design_review.rst`).
-Release 1.0, the layouts route_04 and route_05 and the whole runs signoff_06
-and signoff_08 are on 4bc2d41. Every further RTL change needs a reason from
+The RTL was frozen at commit 0427b7a. Two changes have followed, each with
+its reason in the commit message: commit 4bc2d41 took in the fixes of the
+review findings E1, E2 and E3 of the early key framing, and commit 9625645,
+after release 1.0, the fix of E4 (`doc/design_review.rst`). Release 1.0, the
+layouts route_04 and route_05 and the whole runs signoff_06 and signoff_08
+are on 4bc2d41, and route_06 is on 9625645. Every further RTL change needs a reason from
 a report, a review finding or a failing test, written in its commit message.
 
 ## Documents
@@ -145,28 +156,21 @@ a report, a review finding or a failing test, written in its commit message.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- Review finding E4 of the early key framing (`doc/design_review.rst`) is
-  open in the released RTL: four CQ writes in beats 2 and 3 with the last
-  one crossing, then four in beats 0 and 1 of the next flit, leave six
-  compare cycles for eight lookups, and `review_pack` fails with
-  `OVER_FOUR` 2 (the listed miss `review-cases`). E1 to E3 are fixed in the
-  RTL and E5 in the bench, and E6 was corrected in the specification. `make
-  review-cases-control` shows the cases of E1 to E3 failing with the fixes
-  taken out of copies of the RTL.
-  A fix that frames beat b in cycle 3 + b from a feed register and compares
-  a flit's first lookup in cycle 6 made all eight lookups of `review_pack`
-  and passed the other bench runs and controls in a trial. Its trial layout
-  met timing in the flow (WNS 38.1 ps, hold 8.7 ps), but the equivalence
-  proof of its placed netlist ended with no answer in its 600 s budget, so
-  it is not in the RTL, and its trial records are not part of this
-  repository.
+- The fix of review finding E4 (RTL 9625645) has had no whole sign-off run
+  and no release. Its own review (`doc/design_review.rst`, findings E4.1 to
+  E4.6) leaves its timing to that run, and found that after a corrected flit
+  and a gap of one or two cycles, where the early parse takes the late feed,
+  the packing of `review_pack` still loses two lookups, which no run checks.
+  Synthesis estimated the new RTL 76 ps short of the clock (the lookup queue
+  of the parse now compacts eight requests instead of six); placement and
+  repair recovered it (`runs/route_06.rst`). The mutant check has not yet
+  run on it outside CI.
 - A whole sign-off run holds about 28 GB in the command's own process once
   the routing and LVS checks have read the layout, and the command starts
   the three timing audits at SS side by side only while its memory estimate
   fits. On this 47 GB machine that needed a 32 GB swap area and the
-  command's idle memory paged out (`scripts/pageout.py`, by hand in
-  signoff_06, by a watch loop outside make and once by hand in signoff_08).
-  `make signoff` does not page.
+  command's idle memory paged out by hand (`scripts/pageout.py`), in
+  signoff_06 and again in signoff_08. `make signoff` does not page.
 - Mutants 25 and 98 survive (signoff_06, signoff_08). Mutant 25 holds the
   read enable of the queue state register file at 1. The jam engine takes
   the read data only in the cycle after an enabled read, and in that cycle
@@ -213,7 +217,7 @@ Each miss stands in `signoff/pending` with its figure and cause.
   them, and so is beat 0 of the gapless flit after them, one a cycle against
   the 8 + b deadline, and such a flit must take no held completion. Outside
   these flits it expects every one of the first four lookups to be made and
-  does not time them (E4). Its run `dlp` catches a block that takes the
+  does not time them. Its run `dlp` catches a block that takes the
   PAYLOAD or ALIGNED flag or any bit of the FSN of a corrected flit in either
   direction, or its ACK_VALID flag or any bit of ACKN downstream, from the
   received bytes.
