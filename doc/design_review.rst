@@ -233,8 +233,9 @@ requirements, the specification, the change and the RTL, with four new bench
 cases run on the RTL. The fixes of E1, E2 and E3 are in the RTL since commit
 4bc2d41, taken in under the RTL freeze with these findings as the reason, and
 the layout was rebuilt from it. The fix of E4 is in the RTL since commit
-9625645, which has had no synthesis or layout run. E5 was fixed in the bench,
-and E6 was a fault of the specification and is fixed there.
+9625645, whose first layout, route_06, has had no whole sign-off run. E5 was
+fixed in the bench, and E6 was a fault of the specification and is fixed
+there.
 ``make review-cases`` passes all four cases, and ``make review-cases-control``
 shows the other three failing on copies with the fixes of E1 to E3 taken
 out.
@@ -492,9 +493,11 @@ named, or worked by hand where the table says so.
        decision has one more mux level and a capture window of five
        sources where it had three.
      - open
-     - Synthesis and a layout run on 9625645. The worst path at SS had
-       about 45 ps of slack before.
-     - not run
+     - Layout route_06 of 9625645 meets timing in the flow (WNS 38.1 ps
+       at SS, hold 8.7 ps, against 44.9 and 8.8 ps on route_05), after
+       synthesis estimated it 76 ps short. The sign-off timing audits have
+       not run on it.
+     - ``runs/route_06.rst``; the whole sign-off run is still to come
 
 The cases that held: straddled keys (``+test=straddle``, a CQ write at every
 start DW); gapless flits after a corrected flit, with the states agreeing
