@@ -4040,6 +4040,12 @@ module tisza_ftj_tb;
     fetch_commands(9, 8, numbers);
     remove_from_pool(numbers);
 
+    // The last SQ entries can stay in the downstream queue, which left the
+    // eighth command out of the table.
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+
     up_pad_to(32);
     for (int k = 0; k < 8; k++)
       void'(up_cq_write(numbers[k]));
