@@ -507,7 +507,7 @@ replayed copies, which are older than expected and so make no early lookup
 whose early lookups are dropped in their compare cycle by the flag of cycle 5
 (``+test=errors``, ``+test=dlp``); a crossing CQ write into a flit that is not
 changeable (``+test=review_dlp``). A flit that the early parse started from
-another state was worked through by hand as the lost earlier attempt's review
+another state was worked through by hand as the review of an earlier attempt
 asked: its early lookups are refused from its cycle 6, or cancelled in their
 compare cycle 7, while no early request of another flit can be issued while
 the main parse issues, because the flit before it holds none (it was
@@ -519,3 +519,96 @@ flit whose flag was set in cycle 5 found started from another state in cycle
 6, and the lookup queue never held more than four of its five requests. On
 the late feed the pair of review_pack loses two lookups, as before the fix,
 and no run checks that.
+
+Fresh review of the fix of E4
+-----------------------------
+
+The fix was then given one more review by a reader who had no part in it
+and got only the specification and the change of the RTL. The reader worked
+the cases through the RTL and ran the bench in the simulator, with a probe
+and two further tests in a scratch copy of the bench that is not kept. Cycle
+0 is the cycle in which beat 0 of a flit is in the receive input register.
+No fault of the RTL against the specification was found. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ref
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - E4.7
+     - A corrected flit, a gap of one or two cycles, then the packing of
+       review_pack. The early parse reads the late feed, the lookups are
+       read in cycles 8 to 11 of the first flit and 8 and 9 of the second,
+       and the CQ writes at DW 13 and 29 of the second flit are dropped
+       (``MATCHED`` 6, ``OVER_FOUR`` 2). Any corrected flit starts the late
+       feed, also one whose correction leaves both boundary states equal,
+       and the feed stays late through gapless flits and further one-cycle
+       gaps, until a gap of two cycles after a flit that cannot part the
+       states or a gap of three. Seen in eight such runs, among them three
+       and six clean gapless flits between the lead and the pair.
+     - minor
+     - The specification states this loss. It does not bound how long the
+       late feed can last, so in a long gapless run after one corrected
+       flit the packing of review_pack keeps losing two lookups. Open.
+     - no listed run
+   * - E4.8
+     - The bench's model treats the flits on the late feed as untimed and
+       expects every lookup to be made, so it fails on the inputs of E4.7,
+       which the specification allows.
+     - minor
+     - Open in the bench. No run puts a tight packing on the late feed.
+     - no listed run
+   * - E4.9
+     - review_pack left the last SQ entries in the downstream queue, so
+       only seven of its eight commands reached the table and its eighth
+       lookup could not hit. The run passed with ``MATCHED`` 7.
+     - minor
+     - Fixed in the bench: the run sends the queued entries before its CQ
+       writes and now gives ``MATCHED`` 8, ``CORRUPTED`` 8 and
+       ``OVER_FOUR`` 0 on 01f11ce, and still fails with ``OVER_FOUR`` 2 on
+       the RTL of release 1.0.
+     - ``make review-cases``
+   * - E4.10
+     - No listed run needs the rule that a flit started from its own state
+       after a suspect flit takes its changeable flag in cycle 6. A copy of
+       the RTL without it passed ``review_desync`` and ``review_tail``. A
+       corrected flit whose two errors make DW 58 a received MWr of length
+       4, then a gapless flit that opens with a data MWr whose payload
+       holds the image of a CQ write at DW 7 to 14, catches it: the RTL
+       cancels the phantom lookup in cycle 7 and passes, while the copy
+       corrupts DW 14 of the payload and uses up the command entry.
+     - minor
+     - Open in the bench: the case ran only in the scratch copy and is not
+       a listed run yet.
+     - no listed run
+   * - E4.11
+     - The specification says that the first flit after an idle cycle
+       always starts from the main state, while the RTL starts one that
+       comes one or two idle cycles after a parsed flit that cannot part
+       the states from the early parse's own state, as another rule of the
+       specification allows. The two states are equal then.
+     - none
+     - Nothing differs at the ports. The wording is open.
+     - by hand; a probe in one run
+
+The cases that held in this review: all fifteen bench runs at seed 1, and
+eight of them at seeds 2 and 3; the packing of review_pack after a clean,
+bad, replayed or corrected-replayed lead flit or one without payload at
+gaps of 0 to 3 cycles (8 of 8 lookups, reads in cycles 6 to 13 and compares
+in 7 to 14 of the first flit, the crossing write decided in the
+descriptor cycle), and after a corrected lead at gaps of 0 and 3;
+``review_desync`` with ``+review_gap_at`` of 0, 1, 2, 3, 4 and 17; held and
+delayed completions on the pair, with captures from every stage of the new
+capture window. Worked by hand: the feed register's timing on stages 2 and
+4, the beats skipped when the late feed starts, its return to stage 2, the
+choice of start state with an incomplete flit between, the flag of cycle 5
+against the main parse's flag of cycle 6 for clean flits, the drop
+accounting and the jam engine's descriptor cycle. Not covered: a reset or a
+rate switch in the middle of a flit while the late feed is on (only the
+listed ``resets`` and ``rate`` runs at seeds 1 to 3), netlist simulation,
+the timing of the added logic, an overflow of the five-deep lookup queue
+(argued unreachable by hand) and random sweeps of error positions.
