@@ -582,9 +582,11 @@ No fault of the RTL against the specification was found. The findings:
        cancels the phantom lookup in cycle 7 and passes, while the copy
        corrupts DW 14 of the payload and uses up the command entry.
      - minor
-     - Open in the bench: the case ran only in the scratch copy and is not
-       a listed run yet.
-     - no listed run
+     - Fixed in the bench: the case is the run ``review_doubt`` of ``make
+       review-cases``. It passes on 01f11ce and fails on the copy
+       ``tests/cases/review/doubt_never.patch`` (``DW 14 changed outside a
+       CQ write or free slot``), which the faults check lists.
+     - ``review_doubt``; fault ``doubt_never``
    * - E4.11
      - The specification says that the first flit after an idle cycle
        always starts from the main state, while the RTL starts one that

@@ -4055,6 +4055,52 @@ module tisza_ftj_tb;
     check_counters("review pack");
   endtask
 
+  // A corrected flit whose two errors make DW 58 a received MWr of length 4,
+  // so the early parse starts the gapless next flit from its own state. That
+  // flit opens with a data MWr whose payload holds the image of a CQ write.
+  // Its phantom lookup must be cancelled, and the command entry must stay for
+  // the real CQ write that follows.
+  task automatic test_review_doubt();
+    int numbers[$];
+    flit_rec rec;
+    dw_queue_t image;
+    dw_queue_t data;
+    policy[9] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+    fetch_commands(9, 2, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+
+    up_pad_to(0);
+    up_send(1);
+    rec = up_take_flit(7);
+    rec.error_byte = 232;
+    rec.error_value = 8'h40;
+    rec.second_byte = 233;
+    rec.second_value = 8'h04;
+    up_queue.push_back(item(rec));
+    image = tlp_cq_write(CQ_BASE, commands[numbers[0]].queue, commands[numbers[0]].cid, 999, 15'd0);
+    for (int i = 0; i < 3; i++)
+      data.push_back(32'h1234_0000 + i);
+    foreach (image[i])
+      data.push_back(image[i]);
+    while (data.size() < 16)
+      data.push_back(32'h5555_0000 + data.size());
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_send(1);
+    wait_idle(80);
+
+    up_pad_to(0);
+    void'(up_cq_write(numbers[0]));
+    up_send(1, 4);
+    wait_idle(80);
+    show_counters("review doubt:", '{MATCHED, UNMATCHED, CORRUPTED, NOT_CHANGEABLE, UP_CORRECTED});
+    check_counters("review doubt");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, so that a compiled simulation
   // builds every test as a separate function instead of one large one.
@@ -4071,7 +4117,7 @@ module tisza_ftj_tb;
     if (ftj_model_pkg::self_check(seed) != 0)
       fail("reference model self-check");
     start();
-    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack"}))
+    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish();
@@ -4195,6 +4241,14 @@ module tisza_ftj_tb;
     wait (test_started);
     if (test_name == "review_pack") begin
       test_review_pack();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_doubt") begin
+      test_review_doubt();
       finish();
     end
   end

@@ -1,12 +1,12 @@
 # EARLY FRAMING CASES
-# Bench runs that show faults of the early key framing. review_pack fails on
-# the RTL, so the cases stand together as a listed miss. review_desync and
-# review_dlp, which pass since the fixes of E1 to E3, are listed runs of
-# design.json too (the description allows twelve). A run
+# Bench runs that show faults of the early key framing. review_desync and
+# review_dlp are listed runs of design.json too (the description allows
+# twelve). review_doubt needs the cycle-6 flag of a flit that the early parse
+# started from its own state after a suspect flit. A run
 # passes only with exit status 0 and a bench output whose last line is BENCH
 # PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
-REVIEW_TESTS := review_desync review_dlp review_tail review_pack
+REVIEW_TESTS := review_desync review_dlp review_tail review_pack review_doubt
 REVIEW_SEED ?= 1
 REVIEW_MODELS := $(wildcard rtl/macros/*.sv) tests/models/clock_cells.sv
 REVIEW_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)

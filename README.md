@@ -32,7 +32,7 @@ was listed there as the miss `review-cases`.
 in the RTL (`runs/bench_09.rst`): the early parse frames beat b in cycle
 3 + b from a feed register, and a flit that cannot have started from
 another state has its first lookup compared in cycle 6, so all eight
-lookups of `review_pack` are made and the review cases pass 4 of 4. Its
+lookups of `review_pack` are made and the review cases pass 5 of 5. Its
 first layout, route_06, meets timing in the flow (WNS 38.1 ps, hold 8.7 ps,
 no router marker) and passes every own check of `make signoff`
 (`runs/route_06.rst`), but the whole sign-off command has not yet run on
@@ -73,7 +73,7 @@ comes from signoff_08 on commit b76dca2 unless another run is named.
 | rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps high and low at the root and a leaf; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (527 and 473 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_08 |
 | hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 1% or 2 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, signoff_08 |
 | control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_08 |
-| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 4 of 4 on RTL 01f11ce after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
+| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL 01f11ce after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
 | layout of the fix of E4 (route_06) | whole sign-off | flow: WNS 38.1 ps, hold 8.7 ps, 0 router violations; own checks pass; **whole sign-off not yet run** | route_06 |
 
 ## Building and testing
@@ -158,9 +158,12 @@ Each miss stands in `signoff/pending` with its figure and cause.
 
 - The fix of review finding E4 (RTL 01f11ce) has had no whole sign-off run
   and no release. Its own review (`doc/design_review.rst`, findings E4.1 to
-  E4.6) leaves its timing to that run, and found that after a corrected flit
-  and a gap of one or two cycles, where the early parse takes the late feed,
-  the packing of `review_pack` still loses two lookups, which no run checks.
+  E4.11) leaves its timing to that run. After a corrected flit and a gap of
+  one or two cycles the early parse takes the late feed, on which the
+  packing of `review_pack` still loses two lookups, as the specification
+  states. The late feed can last through any run of gapless flits, which the
+  specification does not bound, and the bench's model expects every lookup
+  there, so no run puts a tight packing on it (E4.7, E4.8).
   Synthesis estimated the new RTL 76 ps short of the clock (the lookup queue
   of the parse now compacts eight requests instead of six); placement and
   repair recovered it (`runs/route_06.rst`). The mutant check has not yet
