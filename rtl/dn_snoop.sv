@@ -79,18 +79,29 @@ module dn_snoop (
   logic         rx_verdict_corrected;
   logic         rx_busy;
 
+  // The snoop frames no lookup keys, so the early parse feed of its receive
+  // unit is never taken from the late stage and its outputs are not read.
   up_rx u_rx (
     .clk               (clk),
     .rst               (rst),
     .in_valid          (tap_valid),
     .in_sof            (tap_sof),
     .in_data           (tap_data),
+    .front_suspect     (1'b0),
+    .front_valid       (),
+    .front_sof         (),
+    .front_index       (),
+    .front_complete    (),
+    .front_raw         (),
+    .front_dlp         (),
+    .front_late        (),
     .tap_valid         (),
     .tap_sof           (),
     .tap_index         (),
     .tap_complete      (),
     .tap_raw           (),
     .tap_dlp           (),
+    .tap_clean         (),
     .out_valid         (rx_valid),
     .out_sof           (rx_sof),
     .out_index         (rx_index),
@@ -101,6 +112,7 @@ module dn_snoop (
     .verdict_valid     (rx_verdict_valid),
     .verdict_good      (rx_verdict_good),
     .verdict_corrected (rx_verdict_corrected),
+    .check_good        (),
     .busy              (rx_busy),
     .count_flits       (count_dn_flits),
     .count_corrected   (count_dn_corrected),
