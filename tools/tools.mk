@@ -9,6 +9,14 @@ SIM_TOOL   := poppy
 # The script reads its settings from the environment that make exports.
 synth_run = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# Inputs left open and wires without a driver, as synthesis reports them.
+# Synthesis reads such a signal as 0 where the equivalence reference and a
+# four-state simulation read an unknown, so any such line fails the step.
+synth_undriven = grep -h '\[WIR-00[14]\]' $(1)
+
+# Synthesis of one small case alone: files, top module, netlist and log
+synth_case_run = $(SYNTH_TOOL) --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(3) $(1) > $(4) 2>&1
+
 # PLACE AND ROUTE
 # One stage script a call; the log keeps the tool's own messages. The hooks
 # hold the tool's own options, which the flow scripts take from procs.
