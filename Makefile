@@ -62,7 +62,7 @@ include tests/review/review.mk
 include tests/bench/bench.mk
 include flow/views.mk
 
-.PHONY: all test signoff signoff-run function synth floorplan place cts route final clock-check clock-check-test clock-insertion input-hold \
+.PHONY: all test signoff signoff-run function synth synth-test floorplan place cts route final clock-check clock-check-test clock-insertion input-hold \
   layout-figures layout-figures-test check-floorplan check-floorplan-test \
   early ci depth-counts equivalence equivalence-test picture power-sources power-sources-test clean FORCE
 all: place
@@ -102,8 +102,21 @@ $(NETLIST): $(SYNTH_DIR)/synth.sig
 	@rm -rf $(SOURCE_DIR) && mv $(SOURCE_DIR).new $(SOURCE_DIR)
 	RTL_FILES="$(SOURCE_FILES)" $(call synth_run,$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log | tail -1
+	@if $(call synth_undriven,$(SYNTH_DIR)/synth.log); then \
+	  echo "synthesis found inputs left open or wires without a driver"; rm -f $@; exit 1; fi
 
 synth: $(NETLIST)
+
+# The undriven check must fail on a case whose leaf instance has an input
+# left open.
+SYNTH_CASE := tests/cases/synth/open_input.sv
+SYNTH_CASE_DIR := build/synth_case
+synth-test:
+	@rm -rf $(SYNTH_CASE_DIR) && mkdir -p $(SYNTH_CASE_DIR)
+	@$(call synth_case_run,$(SYNTH_CASE),open_top,$(SYNTH_CASE_DIR)/open_top.v,$(SYNTH_CASE_DIR)/synth.log) || \
+	  { tail -5 $(SYNTH_CASE_DIR)/synth.log; echo "synth-test: 0 passed, 1 failed"; exit 1; }
+	@if $(call synth_undriven,$(SYNTH_CASE_DIR)/synth.log); then echo "synth-test: 1 passed, 0 failed"; else \
+	  echo "the undriven check missed the open input of $(SYNTH_CASE)"; echo "synth-test: 0 passed, 1 failed"; exit 1; fi
 
 # FLOORPLAN: outline, macros, taps, rate mux, pins, power grid, bands, scan flops
 $(FLOW_DIR)/2_floorplan.sig: $(NETLIST) FORCE
@@ -345,7 +358,7 @@ SIGNOFF_FUNCTION_JOBS ?= 8
 TEST_STEPS := function \
   // four-state four-state-test review-cases review-cases-control cycle-table cycle-table-test \
      bench-dlp-control bench-desync-control bench-feed-control bench-replay-control bench-rules-control \
-  // place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
+  // synth-test place check-floorplan check-floorplan-test power-sources power-sources-test early equivalence equivalence-test
 
 # SIGN-OFF: the flow to GDS, then the whole sign-off run in every mode and
 # corner beside the project's own checks with their failing cases, which read
