@@ -233,7 +233,7 @@ requirements, the specification, the change and the RTL, with four new bench
 cases run on the RTL. The fixes of E1, E2 and E3 are in the RTL since commit
 4bc2d41, taken in under the RTL freeze with these findings as the reason, and
 the layout was rebuilt from it. The fix of E4 is in the RTL since commit
-01f11ce, whose first layout, route_06, has had no whole sign-off run. E5 was
+f052dd1, whose first layout, route_06, has had no whole sign-off run. E5 was
 fixed in the bench, and E6 was a fault of the specification and is fixed
 there.
 ``make review-cases`` passes all four cases, and ``make review-cases-control``
@@ -301,7 +301,7 @@ out.
        are dropped and counted as ``OVER_FOUR``, though no flit holds more
        than four. This was so before the cut.
      - minor
-     - In the RTL since 01f11ce: the early parse frames beat b in 3 + b,
+     - In the RTL since f052dd1: the early parse frames beat b in 3 + b,
        and a flit that it cannot have started from another state has its
        changeable flag registered in cycle 5, so its first lookup is
        compared in cycle 6. The eight lookups are compared in cycles 7 to
@@ -355,7 +355,7 @@ flit (the second flit's cycle c is the first flit's c + 4). A CQ write that
 starts in beat b must be read by cycle 8 + b and compared by 9 + b. The
 crossing write is judged by beat 0 of the second flit. The cycles before
 come from a probe on the RTL of b76dca2 and those after from the same probe
-on 01f11ce, both in ``+test=review_pack`` at seed 1.
+on f052dd1, both in ``+test=review_pack`` at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ cycles earlier with compares from cycle 6 made all eight.
 
 The fix was then reviewed from the specification, the change and the RTL.
 The faults below were found on working copies of the change and fixed
-before it was committed. Each case was run on 01f11ce in the bench run
+before it was committed. Each case was run on f052dd1 in the bench run
 named, or worked by hand where the table says so.
 
 .. list-table::
@@ -493,7 +493,7 @@ named, or worked by hand where the table says so.
        decision has one more mux level and a capture window of five
        sources where it had three.
      - open
-     - Layout route_06 of 01f11ce meets timing in the flow (WNS 38.1 ps
+     - Layout route_06 of f052dd1 meets timing in the flow (WNS 38.1 ps
        at SS, hold 8.7 ps, against 44.9 and 8.8 ps on route_05), after
        synthesis estimated it 76 ps short. The sign-off timing audits have
        not run on it.
@@ -569,7 +569,7 @@ No fault of the RTL against the specification was found. The findings:
      - minor
      - Fixed in the bench: the run sends the queued entries before its CQ
        writes and now gives ``MATCHED`` 8, ``CORRUPTED`` 8 and
-       ``OVER_FOUR`` 0 on 01f11ce, and still fails with ``OVER_FOUR`` 2 on
+       ``OVER_FOUR`` 0 on f052dd1, and still fails with ``OVER_FOUR`` 2 on
        the RTL of release 1.0.
      - ``make review-cases``
    * - E4.10
@@ -583,7 +583,7 @@ No fault of the RTL against the specification was found. The findings:
        corrupts DW 14 of the payload and uses up the command entry.
      - minor
      - Fixed in the bench: the case is the run ``review_doubt`` of ``make
-       review-cases``. It passes on 01f11ce and fails on the copy
+       review-cases``. It passes on f052dd1 and fails on the copy
        ``tests/cases/review/doubt_never.patch`` (``DW 14 changed outside a
        CQ write or free slot``), which the faults check lists.
      - ``review_doubt``; fault ``doubt_never``
@@ -596,6 +596,19 @@ No fault of the RTL against the specification was found. The findings:
      - none
      - Nothing differs at the ports. The wording is open.
      - by hand; a probe in one run
+   * - E4.12
+     - The fix added an input to the receive unit for the early feed and
+       left it open at the snoop's instance. Synthesis read it as 0 and
+       warned, while the reference of the equivalence job kept it unknown
+       and let it reach the unit's busy flag. The proof of the placed
+       netlist then ended with no answer (no relation between the
+       registers, 600 s and 2,700 s budgets).
+     - minor
+     - Fixed in b2e24c5: the input is tied low and the unused outputs are
+       named. The netlist is the same as before, and the proof passes in
+       about 40 s. Synthesis now fails on an input left open or a wire
+       without a driver.
+     - ``make equivalence``; ``make synth-test``
 
 The cases that held in this review: all fifteen bench runs at seed 1, and
 eight of them at seeds 2 and 3; the packing of review_pack after a clean,

@@ -768,5 +768,5 @@ The RTL was frozen at commit 0427b7a. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
 commit message. Commit 4bc2d41 took in the fixes of the review findings E1,
 E2 and E3 of the early key framing, and the layout was rebuilt from it.
-Commit 01f11ce took in the fix of finding E4, which moves the early parse
+Commit f052dd1 took in the fix of finding E4, which moves the early parse
 two cycles ahead. No synthesis or layout has been run on it yet.

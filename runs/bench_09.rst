@@ -23,7 +23,7 @@ early parse at 3 + b, compares from cycle 7      7             1
 early parse at 3 + b, compares from cycle 6      8             0
 ================================================ ============= ==========
 
-Commit 01f11ce takes the last one in. The early parse reads a feed register
+Commit f052dd1 takes the last one in. The early parse reads a feed register
 loaded from buffer stage 2, a flit that it cannot have started from another
 state has its changeable flag registered from the flit buffer tap in cycle 5,
 and the jam engine takes a result in the descriptor cycle and captures a held
@@ -34,7 +34,7 @@ held completion not inserted), which led to findings E4.1 to E4.3 and the
 late feed. The design review gives the schedule of the eight lookups before
 and after.
 
-Checks on 01f11ce
+Checks on f052dd1
 -----------------
 
 All at seed 1 with two threads::
@@ -52,7 +52,7 @@ All at seed 1 with two threads::
 ``make bench-case CASE=name`` passed for each of the twelve listed runs and
 for replay_corrupt. The fifteen runs (with review_tail and review_pack) also
 passed at seeds 2 to 6, 75 of 75. ``make bench-feed-control`` (commit
-180bd35) gave 2 passed, 0 failed. The sign-off bench check on the same RTL
+73ef40a) gave 2 passed, 0 failed. The sign-off bench check on the same RTL
 gave::
 
   PASS  bench        19 of 19 items passed, 1715 s
@@ -73,4 +73,4 @@ Not run
 -------
 
 Synthesis, layout, the mutants check, coverage and the netlist runs were not
-run on 01f11ce, so its size and timing are not known (finding E4.6).
+run on f052dd1, so its size and timing are not known (finding E4.6).

@@ -1,10 +1,10 @@
 Layout of the fix of review finding E4
 ======================================
 
-route_06 is the first layout of RTL 01f11ce, which fixes review finding E4
+route_06 is the first layout of RTL f052dd1, which fixes review finding E4
 (``runs/bench_09.rst``). It was built with ``make final THREADS=4`` in a
 clean worktree with an empty build folder, from the RTL and flow files of
-commit 180bd35, beside the release run signoff_08. The flow, its settings
+commit 73ef40a, beside the release run signoff_08. The flow, its settings
 and the fixed outline are those of route_05. The placement step ran once.
 Its first clock tree step was stopped by a memory guard while signoff_08
 held most of the machine, and ``make final`` was started again, so the clock

@@ -24,5 +24,5 @@ bench_06,4bc2d41,RTL bench,,,,,,,,bench of 7f19123: the new run replay_corrupt (
 route_05,4bc2d41,GDS,44.9,0.0,8.8,0 (428 edges over the adjusted capacity),0,30007.3,195425,fixed outline (die 50365.2 um2) and hold delay cells; built by make signoff from a clean clone of 4e00533; SLVT 9.06%; utilization 60.77%; area and instances at global route after repair (see route_05.rst)
 bench_08,4bc2d41,RTL bench,,,,,,,,bench of 6f6da91: each test in a process of its own; outputs unchanged at four seeds; make function 11 min 23 s at eight jobs against about 76 min (see bench_08.rst)
 signoff_08,4bc2d41,release run of release 1.0 (make signoff --release from a clean clone of b76dca2; layout route_05 rebuilt),44.9,0.0,8.8,,0,,188757,SIGNOFF PASS: 30 passed; 4 N/A; worst setup 56.9 ps and hold 7.8 ps over every mode and corner; 186.6 mW; own checks 25 passed with review-cases listed; 3 h 28 min (see signoff_08.rst)
-bench_09,01f11ce,RTL bench,,,,,,,,fix of review finding E4: review_pack passes (OVER_FOUR 0; was 2); make review-cases 4 of 4; sign-off bench check PASS 19 of 19 in 1715 s; no synthesis or layout on this RTL (see bench_09.rst)
-route_06,01f11ce,GDS,38.1,0.0,8.7,0 (511 edges over the adjusted capacity),0,30541.1,199171,first layout with the fix of review finding E4; flow of route_05; SLVT 10.33%; utilization 61.85%; own checks of make signoff pass; no whole sign-off run (see route_06.rst)
+bench_09,f052dd1,RTL bench,,,,,,,,fix of review finding E4: review_pack passes (OVER_FOUR 0; was 2); make review-cases 4 of 4; sign-off bench check PASS 19 of 19 in 1715 s; no synthesis or layout on this RTL (see bench_09.rst)
+route_06,f052dd1,GDS,38.1,0.0,8.7,0 (511 edges over the adjusted capacity),0,30541.1,199171,first layout with the fix of review finding E4; flow of route_05; SLVT 10.33%; utilization 61.85%; own checks of make signoff pass; no whole sign-off run (see route_06.rst)

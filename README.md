@@ -28,7 +28,7 @@ passed on the same database, except the review cases of the early key
 framing: `review_pack` (review finding E4) fails on the released RTL and
 was listed there as the miss `review-cases`.
 
-**After the release, main is not yet signed off.** Commit 01f11ce fixes E4
+**After the release, main is not yet signed off.** Commit f052dd1 fixes E4
 in the RTL (`runs/bench_09.rst`): the early parse frames beat b in cycle
 3 + b from a feed register, and a flit that cannot have started from
 another state has its first lookup compared in cycle 6, so all eight
@@ -73,7 +73,7 @@ comes from signoff_08 on commit b76dca2 unless another run is named.
 | rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps high and low at the root and a leaf; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (527 and 473 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_08 |
 | hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 1% or 2 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, signoff_08 |
 | control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_08 |
-| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL 01f11ce after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
+| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL f052dd1 after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
 | layout of the fix of E4 (route_06) | whole sign-off | flow: WNS 38.1 ps, hold 8.7 ps, 0 router violations; own checks pass; **whole sign-off not yet run** | route_06 |
 
 ## Building and testing
@@ -133,10 +133,10 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 
 The RTL was frozen at commit 0427b7a. Two changes have followed, each with
 its reason in the commit message: commit 4bc2d41 took in the fixes of the
-review findings E1, E2 and E3 of the early key framing, and commit 01f11ce,
+review findings E1, E2 and E3 of the early key framing, and commit f052dd1,
 after release 1.0, the fix of E4 (`doc/design_review.rst`). Release 1.0, the
 layouts route_04 and route_05 and the whole runs signoff_06 and signoff_08
-are on 4bc2d41, and route_06 is on 01f11ce. Every further RTL change needs a reason from
+are on 4bc2d41, and route_06 is on f052dd1. Every further RTL change needs a reason from
 a report, a review finding or a failing test, written in its commit message.
 
 ## Documents
@@ -156,7 +156,7 @@ a report, a review finding or a failing test, written in its commit message.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- The fix of review finding E4 (RTL 01f11ce) has had no whole sign-off run
+- The fix of review finding E4 (RTL f052dd1) has had no whole sign-off run
   and no release. Its own review (`doc/design_review.rst`, findings E4.1 to
   E4.11) leaves its timing to that run. After a corrected flit and a gap of
   one or two cycles the early parse takes the late feed, on which the
@@ -234,4 +234,4 @@ Each miss stands in `signoff/pending` with its figure and cause.
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
   bench-replay-control`, whose run is not in the design description. The
-  faults check judges the project faults of the RTL (twelve in signoff_08, thirteen since the run `review_doubt`, all caught on RTL 01f11ce by `--only faults`).
+  faults check judges the project faults of the RTL (twelve in signoff_08, thirteen since the run `review_doubt`, all caught on RTL f052dd1 by `--only faults`).
