@@ -37,6 +37,9 @@ and after.
 Checks on f052dd1
 -----------------
 
+These checks ran on commit 01f11ce, which became f052dd1 when the fix was
+rebased onto the release records. The two hold the same RTL and bench.
+
 All at seed 1 with two threads::
 
   make review-cases            review-cases: 4 passed, 0 failed

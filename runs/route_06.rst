@@ -9,6 +9,8 @@ and the fixed outline are those of route_05. The placement step ran once.
 Its first clock tree step was stopped by a memory guard while signoff_08
 held most of the machine, and ``make final`` was started again, so the clock
 tree and later steps ran from the saved placement.
+The run was made on commit 180bd35, which became 73ef40a when the fix was
+rebased onto the release records, and the two hold the same RTL and scripts.
 
 Synthesis gave 161,093 cells with 29,595 registers (route_05: 160,304 and
 28,956), and by its own estimate missed the clock by 76 ps, where route_05's
