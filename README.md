@@ -83,8 +83,8 @@ lanes side by side:
 
 - the sign-off command's lock, design, testbench, coverage and mutant checks
   on the RTL (`make function`);
-- the four-state reset check, the review cases of the early key framing (a
-  listed miss) with their control, the check of the upstream cycle table
+- the four-state reset check, the review cases of the early key framing
+  with their control, the check of the upstream cycle table
   against the RTL, and the four controls of the testbench: the run `dlp` must
   fail on each copy that reads the received DLP bytes, `review_desync` on each
   copy that mishandles the flits that the early parse started from another
@@ -92,7 +92,9 @@ lanes side by side:
   the late feed (`make bench-feed-control`), `replay_corrupt` on each copy that loses a corruption on a replayed
   copy, and each settled rule of the specification has a copy of the RTL that
   breaks it and a run that must catch it (`make bench-rules-control`);
-- synthesis and placement with the floorplan check, the check that the
+- the failing case of the synthesis step's check for inputs left open and
+  wires without a driver (`make synth-test`), synthesis and placement with
+  the floorplan check, the check that the
   sign-off configuration's feed points are those of the floorplan, the early
   sign-off run on the placed layout, and the equivalence proof of the placed
   netlist, each with its failing case.
@@ -134,10 +136,14 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 The RTL was frozen at commit 0427b7a. Two changes have followed, each with
 its reason in the commit message: commit 4bc2d41 took in the fixes of the
 review findings E1, E2 and E3 of the early key framing, and commit f052dd1,
-after release 1.0, the fix of E4 (`doc/design_review.rst`). Release 1.0, the
-layouts route_04 and route_05 and the whole runs signoff_06 and signoff_08
-are on 4bc2d41, and route_06 is on f052dd1. Every further RTL change needs a reason from
-a report, a review finding or a failing test, written in its commit message.
+after release 1.0, the fix of E4 (`doc/design_review.rst`). Commit b2e24c5
+tied low the early feed input that the fix had left open at the snoop's
+receive unit (finding E4.12): synthesis gave the same netlist, and the
+equivalence proof, which had found no answer, passed in 36 s. Release 1.0,
+the layouts route_04 and route_05 and the whole runs signoff_06 and
+signoff_08 are on 4bc2d41, and route_06 is on f052dd1. Every further RTL
+change needs a reason from a report, a review finding or a failing test,
+written in its commit message.
 
 ## Documents
 
