@@ -594,7 +594,10 @@ No fault of the RTL against the specification was found. The findings:
        the states from the early parse's own state, as another rule of the
        specification allows. The two states are equal then.
      - none
-     - Nothing differs at the ports. The wording is open.
+     - Nothing differs at the ports. The specification now says that a
+       flit after an idle cycle starts from the main state whenever the flit
+       before may have parted the states, and otherwise may start from the
+       early parse's own state, which then equals the main state.
      - by hand; a probe in one run
    * - E4.12
      - The fix added an input to the receive unit for the early feed and

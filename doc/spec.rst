@@ -355,10 +355,12 @@ completions, because its free slots were found by the early parse. Beat 0 of
 the first gapless flit after it has its lookups read a cycle late too, since
 no early lookup of a later flit is issued while the main parse issues. The
 run of such flits lasts until the two states agree again or an idle cycle
-comes, and the first flit after an idle cycle always starts from the main
-state.
+comes. A flit after an idle cycle starts from the main state whenever the
+flit before may have left the two states apart. After any other flit and a
+gap of one or two cycles it starts from the early parse's own state, which
+then equals the main state.
 
-That last rule needs a late feed. Only a parsed flit that was corrected, or
+That rule needs a late feed. Only a parsed flit that was corrected, or
 whose early lookups were refused, can leave the two states apart. When such a
 flit is followed by a gap of one or two cycles, the early parse takes the
 beats from buffer stage 4 instead of stage 2, so that beat b is at the early
