@@ -311,6 +311,7 @@ module tisza_ftj_tb;
   flit_t up_record[int];
   int pending_cross_serial = -1;
   bit pending_cross_direct = 0;           // no flit checked since the crossing one
+  int passed_cross_serial = -1;           // crossing CQ write counted without a lookup
   int live_entries = 0;
   int entry_fsn[int];                     // serial to reinsertion or corrupt FSN
   int entry_kind[int];                    // 1 held, 2 corrupt, 3 inserted
@@ -321,15 +322,13 @@ module tisza_ftj_tb;
   // flit after a parsed one from its own state. The main parse frames the corrected bytes.
   boundary main_boundary = new();
   boundary early_boundary = new();
-  bit early_boundary_known = 1;
   bit early_boundary_next = 0;            // the last flit was parsed
-  int last_lookup_timing = 0;             // of the last flit: 0 early parse, 1 main parse, 2 unknown
+  int last_lookup_timing = 0;             // of the last flit: 0 early parse, 1 main parse
   int lookup_free = 0;                    // first cycle in which the table can read a lookup
   int lookup_unknown_until = -1;          // lookups offered before this cycle have no known slot
   int flit_base;                          // cycle 0 of the flit being checked
   bit flit_main_lookups;
   bit flit_late_beat0;
-  bit flit_timing_unknown;
 
   // Measurements
   int up_latency_seen = -1;
@@ -1081,7 +1080,7 @@ module tisza_ftj_tb;
     bit changeable;
     bit resync = 0;
     bit early_resync;
-    int trust;
+    bit trust;
     int fill;
     int action[int];
 
@@ -1130,9 +1129,8 @@ module tisza_ftj_tb;
     fill = !changeable ? 0 : trust;
     flit_base = rec.drive_cycle + 1;
     flit_main_lookups = changeable && trust == 0;
-    flit_timing_unknown = (changeable && trust < 0) || (rec.follows_gapless && last_lookup_timing == 2);
     flit_late_beat0 = rec.follows_gapless && last_lookup_timing == 1;
-    last_lookup_timing = !changeable ? 0 : trust == 1 ? 0 : trust == 0 ? 1 : 2;
+    last_lookup_timing = changeable && trust == 0;
 
     // Lookups and their expected outcome
     resolve_crossing(rec, parsed, resync, changeable, action);
@@ -1190,8 +1188,7 @@ module tisza_ftj_tb;
   endfunction
 
   // Compares one changeable flit with what the policies allow and what they must do. Fill is 1
-  // when the flit must take ready held completions, 0 when it must take none, and -1 when the
-  // bench cannot tell.
+  // when the flit must take ready held completions and 0 when it must take none.
   function automatic void check_actions(flit_rec rec, flit_t in, flit_t out, int action[int], int fill);
     bit done[TLP_DW];
     int seen[int];
@@ -1405,12 +1402,17 @@ module tisza_ftj_tb;
   // A crossing CQ write is completed by the next parsed flit. It is looked up only when that flit
   // is changeable and its beat 0 directly follows the crossing flit; otherwise it counts as
   // STRADDLED and its command stays in the table. An aligned flit that puts the direction in step
-  // drops the open header, so the write is never completed or counted.
+  // drops the open header, so the write is never completed or counted. One counted as OVER_FOUR
+  // or NOT_CHANGEABLE in its own flit passes unchanged in the next parsed flit.
   function automatic void resolve_crossing(flit_rec rec, bit parsed, bit resync, bit changeable,
                                            ref int action[int]);
     int serial = pending_cross_serial;
     bit direct = pending_cross_direct;
     cq_rec cq;
+    if (passed_cross_serial >= 0 && parsed) begin
+      action[passed_cross_serial] = 0;
+      passed_cross_serial = -1;
+    end
     if (serial < 0)
       return;
     pending_cross_direct = 0;
@@ -1430,8 +1432,9 @@ module tisza_ftj_tb;
       return;
     end
 
-    // The key is in beat 0 and the status reaches the muxes with it, in cycle 10.
-    case (lookup_slot(flit_main_lookups || flit_late_beat0 ? 7 : 6, 8, 7))
+    // The key is in beat 0 and the status reaches the muxes with it, in cycle 10, so the lookup
+    // has until cycle 8 of this flit.
+    case (lookup_slot(flit_main_lookups || flit_late_beat0 ? 7 : 6, 8))
       1: action[serial] = lookup(cq, rec, 1);
       0: begin
         count(OVER_FOUR);
@@ -1451,14 +1454,11 @@ module tisza_ftj_tb;
         continue;
       cq = cq_writes[serial];
       count(CQ_WRITES);
-      if (!changeable) begin
-        count(NOT_CHANGEABLE);
+      if (!changeable || looked == 4) begin
+        count(!changeable ? NOT_CHANGEABLE : OVER_FOUR);
         action[serial] = 0;
-        continue;
-      end
-      if (looked == 4) begin
-        count(OVER_FOUR);
-        action[serial] = 0;
+        if (i + 8 > TLP_DW)
+          passed_cross_serial = serial;
         continue;
       end
       looked++;
@@ -1470,7 +1470,7 @@ module tisza_ftj_tb;
       end
       key_beat = (i + 7) / 16;
       case (lookup_slot(flit_main_lookups ? 7 + key_beat : (flit_late_beat0 && key_beat == 0) ? 7 : 6 + key_beat,
-                        8 + i / 16, 8 + i / 16))
+                        8 + i / 16))
         1: action[serial] = lookup(cq, rec, 0);
         0: begin
           count(OVER_FOUR);
@@ -1486,14 +1486,13 @@ module tisza_ftj_tb;
   // read by its deadline is dropped. The cycles count from the flit's cycle 0. Returns 1 for a
   // lookup made, 0 for one dropped and -1 when the bench cannot tell. Only the flits whose
   // lookups the main parse issues, or whose beat 0 is looked up late, are timed. In any other
-  // flit each of the first four lookups is made, and where the one-a-cycle rule disagrees, or
-  // where a crossing lookup is read in the cycle after its start beat's deadline (8 + 3 of the
-  // flit before), the slots of timed lookups that follow are not known.
-  function automatic int lookup_slot(int first, int deadline, int start_deadline);
+  // flit each of the first four lookups is made, and where the one-a-cycle rule disagrees, the
+  // slots of timed lookups that follow are not known.
+  function automatic int lookup_slot(int first, int deadline);
     int from = flit_base + first;
     int read = from > lookup_free ? from : lookup_free;
     bit timed = flit_main_lookups || flit_late_beat0;
-    if (flit_timing_unknown || (timed && from < lookup_unknown_until)) begin
+    if (timed && from < lookup_unknown_until) begin
       if (lookup_unknown_until < flit_base + deadline + 2)
         lookup_unknown_until = flit_base + deadline + 2;
       return -1;
@@ -1503,11 +1502,6 @@ module tisza_ftj_tb;
     if (read > flit_base + deadline)
       lookup_unknown_until = read + 8;
     lookup_free = read + 1;
-    if (read > flit_base + start_deadline) begin
-      lookup_unknown_until = read + 8;
-      if (timed)
-        return -1;
-    end
     return 1;
   endfunction
 
@@ -1559,49 +1553,44 @@ module tisza_ftj_tb;
     return state;
   endfunction
 
-  // The specification compares the boundary and the DW of an open header. Whether the count of CQ
-  // writes ahead of that header takes part is not stated, so a difference in it alone gives -1.
-  function automatic int same_boundary(boundary a, boundary b);
+  // The compared state is the carry and, for an open header, its offset, its DW in the flit, the
+  // DW themselves and the count of CQ writes ahead of it.
+  function automatic bit same_boundary(boundary a, boundary b);
     if (a.carry != b.carry || a.open != b.open)
       return 0;
     if (!a.open)
       return 1;
-    if (a.offset != b.offset || a.count != b.count)
+    if (a.offset != b.offset || a.count != b.count || a.cq_before != b.cq_before)
       return 0;
     for (int k = 0; k < a.count; k++)
       if (a.header[k] !== b.header[k])
         return 0;
-    return a.cq_before == b.cq_before ? 1 : -1;
+    return 1;
   endfunction
 
   // Steps both parses over a checked flit. Returns 1 when the early parse started it from the
-  // state that the main parse committed, 0 when from another, and -1 when the bench cannot tell.
-  // Whether the early parse restarts an aligned flit by its received or its corrected DLP is not
-  // stated, so the early state after a flit whose two readings differ is not known.
-  function automatic int boundary_step(flit_rec rec, flit_t received, flit_t decoded, bit parsed,
+  // state that the main parse committed and 0 when from another. The early parse restarts an
+  // aligned flit by its received DLP and the main parse by its corrected one.
+  function automatic bit boundary_step(flit_rec rec, flit_t received, flit_t decoded, bit parsed,
                                        bit resync, bit early_resync);
     boundary zero = new();
     boundary main_start;
     boundary early_start;
-    bit known = 1;
-    int trust;
+    bit trust;
     if (!parsed) begin
       early_boundary_next = 0;
       return 1;
     end
     main_start = resync ? zero : main_boundary;
-    if (early_resync) begin
+    if (early_resync)
       early_start = zero;
-    end else if (rec.follows_gapless && early_boundary_next) begin
+    else if (rec.follows_gapless && early_boundary_next)
       early_start = early_boundary;
-      known = early_boundary_known;
-    end else begin
+    else
       early_start = main_boundary;
-    end
-    trust = known ? same_boundary(early_start, main_start) : -1;
+    trust = same_boundary(early_start, main_start);
     main_boundary = frame(decoded, main_start);
     early_boundary = frame(received, early_start);
-    early_boundary_known = known && early_resync == resync;
     early_boundary_next = 1;
     return trust;
   endfunction
@@ -1986,9 +1975,9 @@ module tisza_ftj_tb;
     dn_expected = 0;
     up_record.delete();
     pending_cross_serial = -1;
+    passed_cross_serial = -1;
     main_boundary = new();
     early_boundary = new();
-    early_boundary_known = 1;
     early_boundary_next = 0;
     last_lookup_timing = 0;
     foreach (way_valid[s, w])
@@ -4101,6 +4090,162 @@ module tisza_ftj_tb;
     check_counters("review doubt");
   endtask
 
+  // A corrected flit whose one error lengthens its last TLP by eight DW in the received bytes, so
+  // that the early parse starts the gapless next flit eight DW late. That flit has CQ writes at
+  // DW 0, 16, 32 and 40 and one at DW 52 that crosses into a third flit. Past DW 8 both parses
+  // agree, but the early parse counts three CQ writes ahead of the crossing header where the main
+  // parse counts four. The crossing write must pass without a lookup as OVER_FOUR, and its command
+  // entry must stay for a later completion of the same command.
+  task automatic test_review_count();
+    int numbers[$];
+    flit_rec rec;
+    dw_queue_t data;
+    policy[9] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+    fetch_commands(9, 5, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+
+    up_pad_to(0);
+    up_send(1);
+    up_pad_to(43);
+    for (int i = 0; i < 12; i++)
+      data.push_back(32'h3333_0000 + i);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    rec = up_take_flit(7);
+    rec.error_byte = 4 * 43 + 1;          // length 12, received as 20
+    rec.error_value = 8'h18;
+    up_queue.push_back(item(rec));
+    void'(up_cq_write(numbers[0]));
+    up_pad_to(16);
+    void'(up_cq_write(numbers[1]));
+    up_pad_to(32);
+    void'(up_cq_write(numbers[2]));
+    void'(up_cq_write(numbers[3]));
+    up_pad_to(52);
+    void'(up_cq_write(numbers[4]));
+    up_send(2);
+    wait_idle(80);
+
+    up_pad_to(0);
+    void'(up_cq_write(numbers[4]));
+    up_send(1, 4);
+    wait_idle(80);
+    show_counters("review count:", '{MATCHED, CORRUPTED, OVER_FOUR, STRADDLED, UP_CORRECTED});
+    check_counters("review count");
+  endtask
+
+  // Two aligned flits. In the first part a clean flit ends inside a data MWr that runs eight DW
+  // into a corrected flit, whose errors set ALIGNED and raise the FSN by one in its received DLP.
+  // The early parse restarts that flit and frames the received DW 0 as a 104-DW MWr, while the main
+  // parse takes it in order and carries the MWr on. The gapless flit after it then starts from
+  // another state: it must take no held completion and has four CQ writes in beats 0 and 1. In the
+  // second part a bad flit cuts a long MWr, and the next flit is a clean aligned one with a newer
+  // FSN, free slot 0 and four CQ writes from DW 8. Both parses restart it, so it must take the held
+  // completion that is ready and look up all four CQ writes.
+  task automatic test_review_aligned();
+    int numbers[$];
+    int held[$];
+    flit_rec rec;
+    dw_queue_t data;
+    policy[9] = POLICY_CORRUPT;
+    policy[10] = POLICY_REORDER;
+    status_value = 15'h0F0;
+    reorder_cycles = 2;
+    configure(1);
+    fetch_commands(9, 8, numbers);
+    fetch_commands(10, 2, held);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+    remove_from_pool(held);
+
+    // Received DLP says restart, corrected DLP says in order
+    up_pad_to(0);
+    up_send(1);
+    void'(up_cq_write(held[0]));
+    up_pad_to(51);
+    for (int i = 0; i < 12; i++)
+      data.push_back(i == 4 ? header0(TYPE_MWR, 100, 14'h0) : 32'h7777_0000 + i);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_send(1);
+    rec = up_take_flit(7);
+    rec.error_byte = DLP_BYTE;
+    rec.error_value = 8'h02;              // ALIGNED
+    rec.second_byte = DLP_BYTE + 1;
+    rec.second_value = 8'(rec.fsn) ^ 8'(rec.fsn + 1);
+    up_queue.push_back(item(rec));
+    for (int k = 0; k < 4; k++)
+      void'(up_cq_write(numbers[k]));
+    up_send(1);
+    wait_idle(80);
+    up_pad_to(0);
+    up_send(1, 4);
+    wait_idle(80);
+    show_counters("review aligned, received restart:", '{MATCHED, CORRUPTED, OVER_FOUR, REINSERTED, UP_CORRECTED});
+
+    // Clean aligned flit after a bad one
+    up_pad_to(0);
+    void'(up_cq_write(held[1]));
+    data = {};
+    for (int i = 0; i < 299; i++)
+      data.push_back($urandom);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_send(5);
+    up_pad_to(0);
+    up_send(1, 0, 2);
+    up_pad_to(8);
+    for (int k = 4; k < 8; k++)
+      void'(up_cq_write(numbers[k]));
+    up_send(1);
+    wait_idle(80);
+    drain_held();
+    show_counters("review aligned, clean restart:", '{MATCHED, CORRUPTED, OVER_FOUR, REINSERTED, UP_BAD});
+    check_counters("review aligned");
+    check_live_entries("review aligned");
+  endtask
+
+  // A corrected flit whose one error lengthens its last TLP by eight DW in the received bytes, so
+  // that the main parse issues the lookups of the gapless next flit. That flit has CQ writes at
+  // DW 32, 40 and 48, read in its cycles 9, 10 and 11, and one at DW 56 whose key is in beat 0 of
+  // a third flit. The crossing lookup is read in cycle 8 of the third flit, which is cycle 12 of
+  // the flit where it starts, and must be made.
+  task automatic test_review_cross();
+    int numbers[$];
+    flit_rec rec;
+    dw_queue_t data;
+    policy[9] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+    fetch_commands(9, 4, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+
+    up_pad_to(0);
+    up_send(1);
+    up_pad_to(43);
+    for (int i = 0; i < 12; i++)
+      data.push_back(32'h3333_0000 + i);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    rec = up_take_flit(7);
+    rec.error_byte = 4 * 43 + 1;          // length 12, received as 20
+    rec.error_value = 8'h18;
+    up_queue.push_back(item(rec));
+    up_pad_to(32);
+    for (int k = 0; k < 4; k++)
+      void'(up_cq_write(numbers[k]));
+    up_send(2);
+    wait_idle(80);
+    show_counters("review cross:", '{MATCHED, CORRUPTED, OVER_FOUR, STRADDLED, UP_CORRECTED});
+    check_counters("review cross");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, so that a compiled simulation
   // builds every test as a separate function instead of one large one.
@@ -4117,7 +4262,7 @@ module tisza_ftj_tb;
     if (ftj_model_pkg::self_check(seed) != 0)
       fail("reference model self-check");
     start();
-    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt"}))
+    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish();
@@ -4249,6 +4394,30 @@ module tisza_ftj_tb;
     wait (test_started);
     if (test_name == "review_doubt") begin
       test_review_doubt();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_count") begin
+      test_review_count();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_aligned") begin
+      test_review_aligned();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review_cross") begin
+      test_review_cross();
       finish();
     end
   end
