@@ -366,6 +366,24 @@ Requests that meet
        does not directly follow
      - no lookup is made: the completion passes, its command entry is
        kept and it counts as ``STRADDLED``
+   * - crossing lookup and the lookups of beat 0 of the flit that holds its
+       key
+     - read in DW order, the crossing one first; each must be read by cycle
+       8 of that flit, and one that cannot passes without a lookup and counts
+       as ``OVER_FOUR``
+   * - early and main boundary states that differ only in the count of CQ
+       writes ahead of a crossing header
+     - the next flit is started from another state: its early lookups are
+       refused and it takes no held completion. The main parse's count
+       decides, so the crossing write is looked up only when fewer than four
+       CQ writes start ahead of it, and otherwise passes and counts once as
+       ``OVER_FOUR``
+   * - aligned flit whose received and corrected DLP differ
+     - the main parse restarts by the corrected DLP and the early parse by
+       the received one. The flit is corrected, so it is not changeable and
+       its early lookups are dropped. The gapless flit after it is started
+       from another state when the two restarts left different boundary
+       states
    * - rate switch and queued writes
      - the switch waits until every write queue is empty, so each queued
        fetch record, command insert and queue-state write is made at the

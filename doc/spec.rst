@@ -338,25 +338,42 @@ sequence state that is updated in cycle 6 of the flit before, a cycle ahead
 of the state itself, since beat 0 of a gapless flit reaches the early parse
 in cycle 7 of the flit before.
 
+The early parse restarts an aligned flit by its received DLP, the only one
+that it has when beat 0 arrives. When the received ``ALIGNED`` flag is set
+and the received FSN is newer than its copy of the expected number, or the
+direction is out of step, it starts the flit with no carry and no open
+header. The main parse restarts by the corrected DLP, and only its decision
+sets the sequence state and the committed boundary. The two decisions differ
+only for a corrected flit, which is not changeable, so every early lookup of
+it is dropped. The flit after it is then judged by the framing check below,
+and it is started from another state when the two restarts left different
+boundary states.
+
 The two states can differ only after a corrected flit whose correction moved
-a TLP start or changed the open header of a TLP that crosses the flit end.
-Only the DW of that header are compared, so a correction elsewhere in the
-tail leaves the states equal. A flit that the early parse did not start from
-the state that the main parse committed stays changeable under the rules of
-Changes, but its early lookups are refused and, if already read, dropped in
-their compare cycle. The main parse issues its lookups instead, later (a key
-in beat k is read from cycle 7 + k), through a one-entry register
-ahead of the lookup queue, and no new early lookup is issued while it does.
-The deadline below is unchanged, so among the throughput goal's packings the
-fourth of four CQ writes starting in beats 0 and 1 misses it in such a flit.
-In general, a CQ write whose key can then no longer be read by cycle 8 + b
-passes unjammed and is counted as ``OVER_FOUR``. Such a flit takes no held
-completions, because its free slots were found by the early parse. Beat 0 of
-the first gapless flit after it has its lookups read a cycle late too, since
-no early lookup of a later flit is issued while the main parse issues. The
-run of such flits lasts until the two states agree again or an idle cycle
-comes, and the first flit after an idle cycle always starts from the main
-state.
+a TLP start, changed a CQ write ahead of the header that crosses the flit
+end, or changed that header. The compared state is the carry and, for a
+header that crosses the flit end, its start DW, the number of its DW in the
+flit, those DW themselves and the count of CQ writes ahead of it in its flit
+(up to four). The count decides whether the crossing CQ write is looked up
+or passes as ``OVER_FOUR``, so a flit whose two states differ in the count
+alone is started from another state, and the main parse decides the crossing
+write by its own count. Other DW of the tail are not compared, so a
+correction there leaves the states equal. A flit that the early parse did
+not start from the state that the main parse committed stays changeable
+under the rules of Changes, but its early lookups are refused and, if
+already read, dropped in their compare cycle. The main parse issues its
+lookups instead, later (a key in beat k is read from cycle 7 + k), through a
+one-entry register ahead of the lookup queue, and no new early lookup is
+issued while it does. The deadline below is unchanged, so among the
+throughput goal's packings the fourth of four CQ writes starting in beats 0
+and 1 misses it in such a flit. In general, a CQ write whose key can then no
+longer be read by cycle 8 + b passes unjammed and is counted as
+``OVER_FOUR``. Such a flit takes no held completions, because its free slots
+were found by the early parse. Beat 0 of the first gapless flit after it has
+its lookups read a cycle late too, since no early lookup of a later flit is
+issued while the main parse issues. The run of such flits lasts until the
+two states agree again or an idle cycle comes, and the first flit after an
+idle cycle always starts from the main state.
 
 That last rule needs a late feed. Only a parsed flit that was corrected, or
 whose early lookups were refused, can leave the two states apart. When such a
@@ -393,7 +410,11 @@ TLP-area DW 52 or later (DW 7, with the command identifier, is then past
 DW 58). Lookups are issued in DW order, one a cycle, except that one whose
 key is in the next flit goes when that key arrives. Every CQ write that
 starts in beat b must have its result by cycle 10 + b, when beat b reaches
-the muxes, so its lookup is issued by cycle 8 + b. A CQ write whose lookup
+the muxes, so its lookup is issued by cycle 8 + b. A CQ write that crosses
+into the next flit is changed only in its status, in beat 0 of that flit, so
+its lookup is read by cycle 8 of the flit that holds its key and compared in
+its cycle 9. With no gap that is cycle 12 of the flit where the write
+starts, a cycle after its cycle 8 + 3. A CQ write whose lookup
 cannot meet that cycle, because four others were issued first or because the
 next flit did not follow without a gap or was not changeable, passes
 unjammed without a lookup and is counted as ``OVER_FOUR`` or ``STRADDLED``.

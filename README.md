@@ -73,7 +73,7 @@ comes from signoff_08 on commit b76dca2 unless another run is named.
 | rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps high and low at the root and a leaf; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (527 and 473 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_08 |
 | hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 1% or 2 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, signoff_08 |
 | control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_08 |
-| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL 01f11ce after the release | `make review-cases`, signoff_08; bench_09 and route_06 |
+| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL 01f11ce after the release; 8 of 8 with the runs of the settled boundary rules | `make review-cases`, signoff_08; bench_09, route_06 and bench_10 |
 | layout of the fix of E4 (route_06) | whole sign-off | flow: WNS 38.1 ps, hold 8.7 ps, 0 router violations; own checks pass; **whole sign-off not yet run** | route_06 |
 
 ## Building and testing
@@ -224,12 +224,6 @@ Each miss stands in `signoff/pending` with its figure and cause.
   PAYLOAD or ALIGNED flag or any bit of the FSN of a corrected flit in either
   direction, or its ACK_VALID flag or any bit of ACKN downstream, from the
   received bytes.
-- Questions on the specification that the bench leaves open: for a flit that
-  the early parse started from another state it does not say whether the
-  count of CQ writes ahead of a crossing header belongs to the compared
-  state, whether the early parse restarts an aligned flit by the received or
-  the corrected DLP, or whether a crossing lookup has until cycle 8 + 3 of
-  the flit where it starts or cycle 8 of the flit that holds its key.
 - The failing cases of the netlist and the layout (rate switch, scan shift,
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
