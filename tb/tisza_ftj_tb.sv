@@ -4246,6 +4246,39 @@ module tisza_ftj_tb;
     check_counters("review cross");
   endtask
 
+  // A completion is held, and a later flit whose slots 0 to 3 hold CQ writes takes it into slot 4.
+  // That flit reaches the host damaged, so the host asks for it again, and its clean replayed copy
+  // must repeat the insertion in slot 4.
+  task automatic test_replay_slot();
+    int numbers[$];
+    int held[$];
+    int first;
+    policy[10] = POLICY_REORDER;
+    reorder_cycles = 2;
+    configure(1);
+    fetch_commands(9, 4, numbers);
+    fetch_commands(10, 1, held);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+    remove_from_pool(held);
+
+    up_pad_to(0);
+    void'(up_cq_write(held[0]));
+    up_send(1);
+    for (int k = 0; k < 4; k++)
+      void'(up_cq_write(numbers[k]));
+    up_send(1, 40);
+    first = (up_next_fsn + 1023) % 1024;
+    host_link_errors[first] = 1;
+    wait_idle(80);
+    drain_held();
+    show_counters("replay slot:", '{MATCHED, HELD, REINSERTED, REPLAYS_REPEATED});
+    check_counters("replay slot");
+    check_live_entries("replay slot");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, so that a compiled simulation
   // builds every test as a separate function instead of one large one.
@@ -4262,7 +4295,7 @@ module tisza_ftj_tb;
     if (ftj_model_pkg::self_check(seed) != 0)
       fail("reference model self-check");
     start();
-    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross"}))
+    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross", "replay_slot"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish();
@@ -4418,6 +4451,14 @@ module tisza_ftj_tb;
     wait (test_started);
     if (test_name == "review_cross") begin
       test_review_cross();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "replay_slot") begin
+      test_replay_slot();
       finish();
     end
   end
