@@ -26,3 +26,4 @@ bench_08,4bc2d41,RTL bench,,,,,,,,bench of 6f6da91: each test in a process of it
 signoff_08,4bc2d41,release run of release 1.0 (make signoff --release from a clean clone of b76dca2; layout route_05 rebuilt),44.9,0.0,8.8,,0,,188757,SIGNOFF PASS: 30 passed; 4 N/A; worst setup 56.9 ps and hold 7.8 ps over every mode and corner; 186.6 mW; own checks 25 passed with review-cases listed; 3 h 28 min (see signoff_08.rst)
 bench_09,01f11ce,RTL bench,,,,,,,,fix of review finding E4: review_pack passes (OVER_FOUR 0; was 2); make review-cases 4 of 4; sign-off bench check PASS 19 of 19 in 1715 s; no synthesis or layout on this RTL (see bench_09.rst)
 route_06,01f11ce,GDS,38.1,0.0,8.7,0 (511 edges over the adjusted capacity),0,30541.1,199171,first layout with the fix of review finding E4; flow of route_05; SLVT 10.33%; utilization 61.85%; own checks of make signoff pass; no whole sign-off run (see route_06.rst)
+bench_10,b2e24c5,RTL bench,,,,,,,,rules of the boundary states: the model follows them and review_count, review_aligned and review_cross pass and fail on their faults; make review-cases 8 of 8; sign-off bench 19 of 19 and faults 16 of 16; replay_slot fails on the RTL (lost insertion in slot 4 of a replayed copy); no synthesis or layout (see bench_10.rst)

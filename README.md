@@ -239,4 +239,4 @@ Each miss stands in `signoff/pending` with its figure and cause.
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
   bench-replay-control`, whose run is not in the design description. The
-  faults check judges the project faults of the RTL (twelve in signoff_08, thirteen since the run `review_doubt`, all caught on RTL 01f11ce by `--only faults`).
+  faults check judges the project faults of the RTL (twelve in signoff_08, thirteen since the run `review_doubt`, all caught on RTL 01f11ce by `--only faults`; sixteen since bench_10, all caught on the RTL of b2e24c5).
