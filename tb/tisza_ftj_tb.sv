@@ -4256,25 +4256,32 @@ module tisza_ftj_tb;
     policy[10] = POLICY_REORDER;
     reorder_cycles = 2;
     configure(1);
-    fetch_commands(9, 4, numbers);
-    fetch_commands(10, 1, held);
-    while (dn_stream.size() > 0)
-      dn_send(1);
-    wait_idle(INSERT_BOUND + 8);
-    remove_from_pool(numbers);
-    remove_from_pool(held);
 
-    up_pad_to(0);
-    void'(up_cq_write(held[0]));
-    up_send(1);
-    for (int k = 0; k < 4; k++)
-      void'(up_cq_write(numbers[k]));
-    up_send(1, 40);
-    first = (up_next_fsn + 1023) % 1024;
-    host_link_errors[first] = 1;
-    wait_idle(80);
-    drain_held();
-    show_counters("replay slot:", '{MATCHED, HELD, REINSERTED, REPLAYS_REPEATED});
+    // The held completion goes into the first free slot, after 4, 5 or 6 CQ
+    // writes. The writes past the fourth pass without a lookup.
+    for (int filled = 4; filled <= 6; filled++) begin
+      fetch_commands(9, 4, numbers);
+      fetch_commands(10, 1, held);
+      while (dn_stream.size() > 0)
+        dn_send(1);
+      wait_idle(INSERT_BOUND + 8);
+      remove_from_pool(numbers);
+      remove_from_pool(held);
+
+      up_pad_to(0);
+      void'(up_cq_write(held[0]));
+      up_send(1);
+      for (int k = 0; k < 4; k++)
+        void'(up_cq_write(numbers[k]));
+      for (int k = 4; k < filled; k++)
+        void'(up_cq_write_unknown(9, 16'hf000 + 16 * filled + k));
+      up_send(1, 40);
+      first = (up_next_fsn + 1023) % 1024;
+      host_link_errors[first] = 1;
+      wait_idle(80);
+      drain_held();
+    end
+    show_counters("replay slot:", '{MATCHED, HELD, REINSERTED, REPLAYS_REPEATED, OVER_FOUR});
     check_counters("replay slot");
     check_live_entries("replay slot");
   endtask
