@@ -579,6 +579,25 @@ module up_jam #(
     end
   end
 
+  // An item is read only once its beat has reached the input register, so
+  // that the data meets the beat in a lane stage. A clean replay finds its
+  // first recorded insertion in the descriptor cycle, when the beats of slots
+  // 4 to 6 have not arrived yet.
+  logic [ITEMS-1:0] item_ready [2];
+  logic [ITEMS-1:0] new_ready;
+  logic [2:0]       new_age;
+
+  assign new_age = start ? 3'd1 : ctx_age[new_ctx];
+
+  always_comb begin
+    for (int n = 0; n < ITEMS; n++) begin
+      for (int c = 0; c < 2; c++) begin
+        item_ready[c][n] = {1'b0, ctx_item_slot[c][n][2:1]} <= ctx_age[c];
+      end
+      new_ready[n] = {1'b0, new_item_slot[n][2:1]} <= new_age;
+    end
+  end
+
   always_comb begin
     logic [ITEMS-1:0] pending [2];
     read_valid = 1'b0;
@@ -586,7 +605,7 @@ module up_jam #(
     read_item = '0;
     read_new = 1'b0;
     for (int c = 0; c < 2; c++) begin
-      pending[c] = ctx_active[c] ? (ctx_item_valid[c] & ~ctx_item_read[c]) : '0;
+      pending[c] = ctx_active[c] ? (ctx_item_valid[c] & ~ctx_item_read[c] & item_ready[c]) : '0;
     end
     for (int pass = 1; pass >= 0; pass--) begin
       logic c;
@@ -603,7 +622,7 @@ module up_jam #(
     end
     if (!read_valid) begin
       for (int n = ITEMS - 1; n >= 0; n--) begin
-        if (new_item_valid[n]) begin
+        if (new_item_valid[n] && new_ready[n]) begin
           read_valid = 1'b1;
           read_new = 1'b1;
           read_ctx = new_ctx;
