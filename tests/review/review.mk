@@ -5,12 +5,13 @@
 # started from its own state after a suspect flit. review_count,
 # review_aligned and review_cross hold the rules of the compared count of CQ
 # writes ahead of a crossing header, the early restart of an aligned flit by
-# its received DLP and the deadline of a crossing lookup. A run
+# its received DLP and the deadline of a crossing lookup. replay_slot replays
+# clean a flit whose held insertion lies in slot 4, 5 or 6. A run
 # passes only with exit status 0 and a bench output whose last line is BENCH
 # PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
 REVIEW_TESTS := review_desync review_dlp review_tail review_pack review_doubt review_count \
-  review_aligned review_cross
+  review_aligned review_cross replay_slot
 REVIEW_SEED ?= 1
 REVIEW_MODELS := $(wildcard rtl/macros/*.sv) tests/models/clock_cells.sv
 REVIEW_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
