@@ -231,17 +231,14 @@ Each miss stands in `signoff/pending` with its figure and cause.
   PAYLOAD or ALIGNED flag or any bit of the FSN of a corrected flit in either
   direction, or its ACK_VALID flag or any bit of ACKN downstream, from the
   received bytes.
-- A clean replayed copy of a flit whose first insertion was in slot 4, 5
-  or 6 leaves without that insertion, so its held completion never reaches
-  the host. That breaks the replay rule of the specification and the target
-  that every completion is matched, passed or counted exactly once. The run
-  `replay_slot` shows it (`make bench-case CASE=replay_slot` fails at seeds 1
-  and 2 with `clean replay of flit 3 left without its recorded changes`, and
-  the held CQ write reaches the host 0 times; with the insertion in slot 0 to
-  3 the same run passes). The jam engine reads a replay's first insertion in
-  the descriptor cycle, before the beat of slots 4 to 6 is in a lane stage,
-  so the data is placed nowhere (`runs/bench_10.rst`). The RTL is not changed
-  yet, and the run is not among the twelve of the design description.
+- Release 1.0 and commit b2e24c5 lose a held completion when a flit whose
+  first insertion lies in slot 4, 5 or 6 is replayed clean: the jam engine
+  read the recorded insertion before its beat had arrived, so the copy left
+  without it. The run `replay_slot` fails on both. Commit 0753446 reads an
+  insertion only once its beat is at the engine's input, and `replay_slot`
+  passes in `make review-cases` (`runs/bench_11.rst`). Its layout route_08
+  passes the flow and every own layout check (`runs/route_08.rst`), but the
+  whole sign-off command has not run on it.
 - The failing cases of the netlist and the layout (rate switch, scan shift,
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
