@@ -140,9 +140,12 @@ review findings E1, E2 and E3 of the early key framing, and commit f052dd1,
 after release 1.0, the fix of E4 (`doc/design_review.rst`). Commit b2e24c5
 tied low the early feed input that the fix had left open at the snoop's
 receive unit (finding E4.12): synthesis gave the same netlist, and the
-equivalence proof, which had found no answer, passed in 36 s. Release 1.0,
+equivalence proof, which had found no answer, passed in 36 s. Commit
+0753446 took in the fix of the lost insertion of a clean replay
+(`runs/bench_11.rst`), found by the run `replay_slot`. Release 1.0,
 the layouts route_04 and route_05 and the whole runs signoff_06 and
-signoff_08 are on 4bc2d41, and route_06 is on f052dd1. Every further RTL
+signoff_08 are on 4bc2d41, route_06 is on f052dd1, the whole run signoff_09
+and its layout route_07 are on b2e24c5, and route_08 is on 0753446. Every further RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
