@@ -29,3 +29,4 @@ route_06,f052dd1,GDS,38.1,0.0,8.7,0 (511 edges over the adjusted capacity),0,305
 bench_10,b2e24c5,RTL bench,,,,,,,,rules of the boundary states: the model follows them and review_count, review_aligned and review_cross pass and fail on their faults; make review-cases 8 of 8; sign-off bench 19 of 19 and faults 16 of 16; replay_slot fails on the RTL (lost insertion in slot 4 of a replayed copy); no synthesis or layout (see bench_10.rst)
 bench_11,0753446,RTL bench,,,,,,,,clean replay of a held insertion in slot 4 to 6: replay_slot extended to slots 4 5 6 fails on b2e24c5 (and slot 4 on the RTL of release 1.0) and passes after the read gate of 0753446; make review-cases 9 of 9; sign-off design bench coverage faults pass (17 faults); no mutant check (see bench_11.rst)
 route_08,0753446,GDS,39.4,0.0,9.1,0 (357 edges over the adjusted capacity),0,30557.6,199350,first layout with the fix of the replay insertions; flow of route_06; SLVT 9.53%; utilization 61.88%; own layout checks 14 of 14 and equivalence pass; no whole sign-off run (see route_08.rst)
+signoff_09,b2e24c5,whole run (make signoff --record from a clean clone of b2e24c5; layout route_07),38.1,0.0,8.7,,0,,192503,SIGNOFF PASS: 29 passed; 5 N/A (record written); worst setup 44.9 ps and hold 8.6 ps over every mode and corner; 189.4 mW; IR 2.73%; own checks 27 passed; 3 h 7 min (see signoff_09.rst)
