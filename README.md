@@ -12,69 +12,73 @@ of the analyzer crosses the block on its own clock. The block is flat SystemVeri
 taken to layout in ASAP7 at 1.0 GHz, with ten two-port SRAM macros and three
 modes (64 GT/s, 32 GT/s and scan shift) on one database.
 
-![final layout of release 1.0, clock wires shown](runs/final.png)
+![final layout of route_07 (signoff_09, commit b2e24c5), clock wires shown](runs/final.png)
 
-**Release 1.0 is commit b76dca2 (tag `v1.0`).** Its release run signoff_08
-built the layout from a clean checkout with an empty build folder (`make
-signoff THREADS=8 SIGNOFF_ARGS=--release`: the flow to GDS, the whole
-sign-off command with the release bars, the project's own checks and the
-hand-off views) and ended with
+**The whole run signoff_09 signs off commit b2e24c5**, which carries the
+fix of review finding E4. It built the layout route_07 from a clean
+checkout with an empty build folder (`make signoff THREADS=8
+SIGNOFF_ARGS=--record`: the flow to GDS, the whole sign-off command, the
+project's own checks and the hand-off views) and ended with
 
-    SIGNOFF PASS tisza_ftj: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS tisza_ftj: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-in 3 h 28 min, within 3 h 32 min for the whole `make signoff`
-(`runs/signoff_08.rst`). All three modes sign off on the one routed database (layout route_05, RTL 4bc2d41). The project's own checks
-passed on the same database, except the review cases of the early key
-framing: `review_pack` (review finding E4) fails on the released RTL and
-was listed there as the miss `review-cases`.
+in 3 h 0 min, within 3 h 7 min for the whole `make signoff`
+(`runs/signoff_09.rst`). All three modes sign off on the one routed
+database, and the project's own checks passed on it, 27 of 27 with no
+listed miss: all eight lookups of `review_pack` are made now. The record
+check stands as not applicable because a run with `--record` writes
+`runs/signoff.csv` instead of comparing it. Every figure below comes from
+signoff_09 unless another run is named.
 
-**After the release, main is not yet signed off.** Commit f052dd1 fixes E4
-in the RTL (`runs/bench_09.rst`): the early parse frames beat b in cycle
-3 + b from a feed register, and a flit that cannot have started from
-another state has its first lookup compared in cycle 6, so all eight
-lookups of `review_pack` are made and the review cases pass 5 of 5. Its
-first layout, route_06, meets timing in the flow (WNS 38.1 ps, hold 8.7 ps,
-no router marker) and passes every own check of `make signoff`
-(`runs/route_06.rst`), but the whole sign-off command has not yet run on
-it. The testbench runs each test in a process of its own since commit
-6f6da91 (`runs/bench_08.rst`), with the same output. Every figure below
-comes from signoff_08 on commit b76dca2 unless another run is named.
+**Main is one RTL fix ahead of that run.** After signoff_09 the run
+`replay_slot` showed that a clean replay of a flit whose held insertion lies
+in slot 4, 5 or 6 leaves without it, so the held completion never reaches
+the host. The fault is in release 1.0 and in b2e24c5. Commit 0753446 reads
+such an insertion only once its beat has arrived (`runs/bench_11.rst`); the
+bench, coverage and faults checks pass on it, and its layout route_08 meets
+timing in the flow and passes every own layout check (`runs/route_08.rst`).
+The whole sign-off command has not run on it.
+
+**Release 1.0 is commit b76dca2 (tag `v1.0`)**, signed off with the
+release bars by signoff_08 (`runs/signoff_08.rst`) on RTL 4bc2d41, with
+`review_pack` (E4) as its listed miss. It has the replay fault above.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off of all three modes on one routed database | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable, with the release bars | signoff_08 |
-| upstream line rate | 100% | 100% | signoff_08 goals, bench `+test=workload` |
-| downstream line rate | 100% | 100% | signoff_08 goals, bench `+test=workload` |
-| completions matched per flit | 4 | 4.00 | signoff_08 goals, bench `+test=workload` |
-| upstream latency | at most 14 cycles | 14 | signoff_08 goals, every run |
-| downstream latency | at most 4 cycles | 3 | signoff_08 goals, every run |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level items | signoff_08 bench and gatesim checks |
-| replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass, and each of its failing copies caught | `make bench-replay-control`, signoff_08 |
-| project faults of the RTL | each caught | 12 of 12 | signoff_08 faults check |
-| RTL coverage, lines and branches | 90% | 99.90%, 99.71% | signoff_08 coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_08 mutants check |
-| cells | 160,000 planned (at most 240,000 at synthesis) | 159,762 logic cells, 28,956 registers, hold depth 32 | signoff_08 size check |
-| outline | die at most 50,400 um2 | 183.6 x 274.32 um, 50,365.2 um2 | signoff_08 placement check |
-| setup and hold, every mode and corner, extracted | not negative | 63 of 63 items; worst setup 56.9 ps (func64 SS), hold 7.8 ps (FF) | signoff_08 slack check |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items | signoff_08 electrical check |
-| core clock insertion and skew, both rates | 350 ps, 80 ps | 259.7 ps, 29.3 ps (`pclk64`); 261.6 ps, 28.5 ps (`pclk32`) at SS | `make clock-check`, `make clock-insertion`, signoff_08 |
-| trace clock insertion and skew | 350 ps, 80 ps | 221.4 ps, 15.3 ps at SS | `make clock-check`, signoff_08 |
-| clock tree items of sign-off (latency, skew, port skew, slew) | the limits | 27 of 27; latency 302.8 ps (scan_clk, shift SS), skew 17.3 ps, port skew 9.9 ps, slew 30.2 ps | signoff_08 clocks check |
-| constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26 (209,603 endpoints), exceptions 3 of 3 (22 exceptions) | signoff_08 |
-| SLVT share | at most 32% | 9.06% of 188,757 instances | `make layout-figures`, signoff_08 |
-| utilization | 52% at the start | 56.55% after the scan swap and taps, 60.77% final | `make layout-figures`, signoff_08 |
-| router markers, opens, shorts, routing rules | none | 0 router violations, 6 of 6 items | signoff_08 routing check |
-| IR drop | at most 3% per rail | worst 2.63% (18.4 mV) | signoff_08 ir check |
-| DRC, LVS | clean | DRC 3 of 3 items, 0 violations; LVS 7 of 7 (metal traced, no device deck) | signoff_08 drc and lvs checks |
-| final netlist equal to synthesis | proof | 6 of 6 items (scan_en = 0) | signoff_08 equiv check |
-| clock domain crossings | every crossing listed and synchronized | 12 of 12 items, 138 crossings | signoff_08 crossings check |
-| workload power | | 186.6 mW (75.1 mW in the register files, an estimate) | signoff_08 power check |
-| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, signoff_08 |
-| rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps high and low at the root and a leaf; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (527 and 473 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_08 |
-| hand-off views | load alone, agree with the database and the pin order | 12 of 12 load; 192 clock-to-output arcs within 1% or 2 ps of the database; SDC files stand alone; 3,144 pins agree | `make views`, signoff_08 |
-| control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_08 |
-| review cases of the early key framing | all pass | 3 of 4 on the released RTL: **missed** (`review_pack`, E4); 5 of 5 on RTL f052dd1 after the release; 8 of 8 with the runs of the settled boundary rules | `make review-cases`, signoff_08; bench_09, route_06 and bench_10 |
-| layout of the fix of E4 (route_06) | whole sign-off | flow: WNS 38.1 ps, hold 8.7 ps, 0 router violations; own checks pass; **whole sign-off not yet run** | route_06 |
+| sign-off of all three modes on one routed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (record written) | signoff_09 |
+| upstream line rate | 100% | 100% | signoff_09 goals, bench `+test=workload` |
+| downstream line rate | 100% | 100% | signoff_09 goals, bench `+test=workload` |
+| completions matched per flit | 4 | 4.00 | signoff_09 goals, bench `+test=workload` |
+| upstream latency | at most 14 cycles | 14 | signoff_09 goals, every run |
+| downstream latency | at most 4 cycles | 3 | signoff_09 goals, every run |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level items | signoff_09 bench and gatesim checks |
+| review cases and settled rules of the early key framing | all pass | 5 of 5 on b2e24c5 (signoff_09); 9 of 9 with the runs of bench_10 and bench_11 on 0753446 | `make review-cases` |
+| clean replay with a held insertion in slot 4 to 6 | the insertion repeated | **fails** on b2e24c5 and release 1.0; passes on 0753446 | `replay_slot`, bench_11 |
+| replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass, and each of its failing copies caught | `make bench-replay-control`, signoff_09 |
+| project faults of the RTL | each caught | 13 of 13; 17 of 17 on 0753446 | signoff_09 and bench_11 faults checks |
+| RTL coverage, lines and branches | 90% | 99.90%, 99.74% | signoff_09 coverage check |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_09 mutants check |
+| cells | 160,000 planned (at most 240,000 at synthesis) | 160,582 logic cells, 29,595 registers, hold depth 32 | signoff_09 size check |
+| outline | die at most 50,400 um2 | 183.6 x 274.32 um, 50,365.2 um2 | signoff_09 placement check |
+| setup and hold, every mode and corner, extracted | not negative | 63 of 63 items; worst setup 44.9 ps (func64 SS), hold 8.6 ps (FF) | signoff_09 slack check |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items | signoff_09 electrical check |
+| core clock insertion and skew, both rates | 350 ps, 80 ps | 280.8 ps, 37.9 ps at SS | `make clock-check`, signoff_09 |
+| trace clock insertion and skew | 350 ps, 80 ps | 229.0 ps, 17.4 ps at SS | `make clock-check`, signoff_09 |
+| clock tree items of sign-off (latency, skew, port skew, slew) | the limits | 27 of 27; latency 307.8 ps, skew 22.0 ps, port skew 13.9 ps, slew 36.6 ps | signoff_09 clocks check |
+| constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26 (214,076 endpoints), exceptions 3 of 3 (22 exceptions) | signoff_09 |
+| SLVT share | at most 32% | 10.33% of 192,503 instances | `make layout-figures`, signoff_09 |
+| utilization | 52% at the start | 57.35% after the scan swap and taps, 61.85% final | `make layout-figures`, signoff_09 |
+| router markers, opens, shorts, routing rules | none | 0 router violations, 6 of 6 items | signoff_09 routing check |
+| IR drop | at most 3% per rail | worst 2.73% (19.1 mV) | signoff_09 ir check |
+| DRC, LVS | clean | DRC 3 of 3 items, 0 violations; LVS 7 of 7 (metal traced, no device deck) | signoff_09 drc and lvs checks |
+| final netlist equal to synthesis | proof | 6 of 6 items (scan_en = 0) | signoff_09 equiv check |
+| placed netlist equal to the RTL | proof | EQUIVALENT in 41 s (CI trial of b2e24c5), 36 s on route_08 | `make equivalence` |
+| clock domain crossings | every crossing listed and synchronized | 12 of 12 items, 138 crossings | signoff_09 crossings check |
+| workload power | | 189.4 mW (75.1 mW in the register files, an estimate) | signoff_09 power check |
+| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, signoff_09 |
+| rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (526 and 474 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_09 |
+| hand-off views | load alone, agree with the database and the pin order | 12 of 12 load and agree | `make views`, signoff_09 |
+| control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_09 |
 
 ## Building and testing
 
@@ -166,25 +170,24 @@ written in its commit message.
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-- The fix of review finding E4 (RTL f052dd1) has had no whole sign-off run
-  and no release. Its own review (`doc/design_review.rst`, findings E4.1 to
-  E4.11) leaves its timing to that run. After a corrected flit and a gap of
-  one or two cycles the early parse takes the late feed, on which the
-  packing of `review_pack` still loses two lookups, as the specification
-  states. The late feed can last through any run of gapless flits, which the
-  specification does not bound, and the bench's model expects every lookup
-  there, so no run puts a tight packing on it (E4.7, E4.8).
-  Synthesis estimated the new RTL 76 ps short of the clock (the lookup queue
-  of the parse now compacts eight requests instead of six); placement and
-  repair recovered it (`runs/route_06.rst`). The mutant check has not yet
-  run on it outside CI.
+- Main's RTL (0753446, the fix of the replay insertions) has had no whole
+  sign-off run and no release; signoff_09 signs off b2e24c5, one RTL commit
+  before it. Its layout route_08 has had the flow, the own layout checks and
+  the equivalence proof only, and the mutant check has run on it only in CI.
+  No release follows release 1.0 yet.
+- After a corrected flit and a gap of one or two cycles the early parse
+  takes the late feed, on which the packing of `review_pack` still loses two
+  lookups, as the specification states. The late feed can last through any
+  run of gapless flits, which the specification does not bound, and the
+  bench's model expects every lookup there, so no run puts a tight packing
+  on it (findings E4.7 and E4.8 in `doc/design_review.rst`).
 - A whole sign-off run holds about 28 GB in the command's own process once
   the routing and LVS checks have read the layout, and the command starts
   the three timing audits at SS side by side only while its memory estimate
   fits. On this 47 GB machine that needed a 32 GB swap area and the
-  command's idle memory paged out by hand (`scripts/pageout.py`), in
-  signoff_06 and again in signoff_08. `make signoff` does not page.
-- Mutants 25 and 98 survive (signoff_06, signoff_08). Mutant 25 holds the
+  command's idle memory paged out (`scripts/pageout.py`), in signoff_06,
+  signoff_08 and signoff_09. `make signoff` does not page.
+- Mutants 25 and 98 survive (signoff_06, signoff_08, signoff_09). Mutant 25 holds the
   read enable of the queue state register file at 1. The jam engine takes
   the read data only in the cycle after an enabled read, and in that cycle
   the word is the same with the mutant, because a read and a write of one
@@ -201,7 +204,7 @@ Each miss stands in `signoff/pending` with its figure and cause.
   bank take limit at 1. No beat completes more than four SQ fetch headers,
   so the limit never binds: the run `table` carries beats with parts of five
   reads, four recorded, and 98 still survives it (`runs/bench_07.rst`).
-- The static drop meets 3% by 0.37 points, with the supply fed at a
+- The static drop meets 3% by 0.27 points (signoff_09), with the supply fed at a
   staggered array of 16 um pads (`doc/integration.rst`). A sparser feed at
   the chip level would break it.
 - Hold repair puts 2,905 of its 4,041 cells behind the input ports (`make
@@ -214,7 +217,7 @@ Each miss stands in `signoff/pending` with its figure and cause.
   the `pclk64` tree. `make clock-insertion` reads `pclk32` in `func32`
   (261.6 ps, 28.5 ps at SS); the check itself is unchanged.
 - With gate delays the steady 64 GT/s core clock has low phases of 467 ps
-  (SS) and 481 ps (FF) at a leaf, from the tree's unequal rise and fall, so
+  (SS) and 481 ps (FF) at a leaf (signoff_08 and signoff_09), from the tree's unequal rise and fall, so
   the specification's 500 ps holds only at zero delay. The check with delays
   holds switch pulses to the steady clock's own widths.
 - The limits name an optional `core_clk` that matches no clock (the SDC makes
@@ -226,7 +229,8 @@ Each miss stands in `signoff/pending` with its figure and cause.
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
 - The bench models the flits that the early parse started from another state
-  (`runs/bench_05.rst`). Their lookups are timed as the main parse issues
+  (`runs/bench_05.rst`) and, since bench_10, three settled rules of their
+  boundary state. Their lookups are timed as the main parse issues
   them, and so is beat 0 of the gapless flit after them, one a cycle against
   the 8 + b deadline, and such a flit must take no held completion. Outside
   these flits it expects every one of the first four lookups to be made and
@@ -246,4 +250,6 @@ Each miss stands in `signoff/pending` with its figure and cause.
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
   bench-replay-control`, whose run is not in the design description. The
-  faults check judges the project faults of the RTL (twelve in signoff_08, thirteen since the run `review_doubt`, all caught on RTL f052dd1 by `--only faults`; sixteen since bench_10, all caught on the RTL of b2e24c5).
+  faults check judges the project faults of the RTL: thirteen in
+  signoff_09, sixteen since bench_10 and seventeen since bench_11, all
+  caught on 0753446.
