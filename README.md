@@ -103,10 +103,11 @@ lanes side by side:
   sign-off run on the placed layout, and the equivalence proof of the placed
   netlist, each with its failing case.
 
-On a clean clone of commit b2e24c5, `.ci/run` passed 20 of 20 steps in
-11 min 15 s at eight threads (the function lane 675 s, placement 114 s,
-early sign-off 353 s, equivalence 41 s and its failing case 79 s), beside a
-whole sign-off run on the same machine. On commit 5e5012e, before the fix of
+On a clean clone of commit 0386880 (RTL 0753446), `.ci/run` passed 21 of
+21 steps in 10 min 57 s at eight threads (the function lane 656 s with the
+mutant check 29 of 30 and 19 of 20, placement 101 s, early sign-off 350 s,
+equivalence 37 s and its failing case 73 s). On b2e24c5 it passed 20 of 20
+in 11 min 15 s, beside the whole run signoff_09. On commit 5e5012e, before the fix of
 E4, it passed 18 steps with `review-cases` listed, in 10 min 56 s. The CI trial of commit 3702150 took 76 min, nearly all
 of it compiling the testbench as one process (`runs/bench_08.rst`).
 
