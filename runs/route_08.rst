@@ -4,7 +4,8 @@ Layout of the fix of the replay insertions
 route_08 is the first layout of RTL 0753446, which reads a held insertion
 of a clean replay only once its beat has arrived (``runs/bench_11.rst``).
 It was built with ``make final THREADS=4`` in a worktree of commit 7dc376d
-with an empty build folder, beside the whole sign-off run signoff_09. The
+with an empty build folder, beside the whole sign-off run signoff_09, and the record figures below
+come from that worktree. The
 flow, its settings and the fixed outline are those of route_05 and route_06.
 
 Synthesis gave 163,911 cells with 29,595 registers (route_06: 161,093 and
@@ -38,6 +39,22 @@ core clock pulses in the rate switch were those of the steady clock, 474 ps
 low at the root and 470 ps at a leaf at SS. The equivalence proof of the
 placed netlist passed in 36 s.
 
-Not run on route_08: the whole sign-off command, with its timing at every
-corner under the sign-off derates, power, static drop, routing, DRC and LVS
-checks and the mutant check.
+Part of the sign-off command ran on this database beside nothing else
+(``signoff run signoff/tisza_ftj.toml --only
+parasitics,slack,electrical,corners,clocks -j 4 --out
+build/signoff/route08``)::
+
+  PASS  electrical   19 of 19 items passed, 1121 s
+  PASS  parasitics   3 of 3 items passed, 1124 s
+  PASS  slack        63 of 63 items passed, 1128 s
+  PASS  corners      14 of 14 items passed, 1128 s
+
+The worst setup slack was 49.7 ps (func64 SS, ``u_up_rx/out_dlp_inverted``
+to the parse's drop counts; signoff_09: 44.9 ps), 121.6 ps in func32 (the
+trace chain's end at ``scan_out[14]``), and the worst hold 9.0 ps at FF
+into a scan input in the jam engine (signoff_09: 8.6 ps). The clocks check
+of that call had not ended when this record was written.
+
+Not run on route_08: the rest of the whole sign-off command (power, static
+drop, routing, DRC, LVS, crossings, the netlist and gate-level checks and
+the constraint checks) and the mutant check outside CI.
