@@ -4,8 +4,7 @@ Layout of the fix of the replay insertions
 route_08 is the first layout of RTL 0753446, which reads a held insertion
 of a clean replay only once its beat has arrived (``runs/bench_11.rst``).
 It was built with ``make final THREADS=4`` in a worktree of commit 7dc376d
-with an empty build folder, beside the whole sign-off run signoff_09, and the record figures below
-come from that worktree. The
+with an empty build folder, beside the whole sign-off run signoff_09. The
 flow, its settings and the fixed outline are those of route_05 and route_06.
 
 Synthesis gave 163,911 cells with 29,595 registers (route_06: 161,093 and
@@ -39,8 +38,8 @@ core clock pulses in the rate switch were those of the steady clock, 474 ps
 low at the root and 470 ps at a leaf at SS. The equivalence proof of the
 placed netlist passed in 36 s.
 
-Part of the sign-off command ran on this database beside nothing else
-(``signoff run signoff/tisza_ftj.toml --only
+Part of the sign-off command ran on this database after signoff_09, beside
+the CI trial of 0386880 (``signoff run signoff/tisza_ftj.toml --only
 parasitics,slack,electrical,corners,clocks -j 4 --out
 build/signoff/route08``)::
 
