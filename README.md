@@ -36,8 +36,9 @@ in slot 4, 5 or 6 leaves without it, so the held completion never reaches
 the host. The fault is in release 1.0 and in b2e24c5. Commit 0753446 reads
 such an insertion only once its beat has arrived (`runs/bench_11.rst`); the
 bench, coverage and faults checks pass on it, and its layout route_08 meets
-timing in the flow and passes every own layout check (`runs/route_08.rst`).
-The whole sign-off command has not run on it.
+timing in the flow and in the sign-off slack check, and passes every own
+layout check (`runs/route_08.rst`). The whole sign-off command has not run
+on it.
 
 **Release 1.0 is commit b76dca2 (tag `v1.0`)**, signed off with the
 release bars by signoff_08 (`runs/signoff_08.rst`) on RTL 4bc2d41, with
@@ -169,12 +170,15 @@ written in its commit message.
 
 ## Open
 
-Each miss stands in `signoff/pending` with its figure and cause.
+`signoff/pending` lists no miss: signoff_09 passed every check and every
+own step. These stay open or are weaknesses:
 
 - Main's RTL (0753446, the fix of the replay insertions) has had no whole
   sign-off run and no release; signoff_09 signs off b2e24c5, one RTL commit
-  before it. Its layout route_08 has had the flow, the own layout checks and
-  the equivalence proof only, and the mutant check has run on it only in CI.
+  before it. Its layout route_08 has had the flow, the own layout checks, the
+  equivalence proof and the sign-off timing and electrical checks (worst
+  setup 49.7 ps, hold 9.0 ps), and the mutant check has run on it only in
+  CI.
   No release follows release 1.0 yet.
 - After a corrected flit and a gap of one or two cycles the early parse
   takes the late feed, on which the packing of `review_pack` still loses two
