@@ -203,7 +203,10 @@ The three resets are active low, and each acts on its own domain alone.
 Each is asserted asynchronously and released through a two-flop
 synchronizer in its domain, so the domain's clock must run for at least two
 edges after release before the block leaves reset. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. ``core_rst_n`` must stay low
+for at least 20 ns, and ``rate_sel`` must not change in the last 20 ns before
+``core_rst_n`` rises, or the rate mux can cut a runt pulse into the core
+clock.
 
 .. list-table:: Ports during and after each reset
    :header-rows: 1
@@ -212,21 +215,21 @@ transfer while the logic behind it is in reset.
      - during reset
      - after release
    * - ``core_rst_n``
-     - ``hrx`` and ``drx`` beats are dropped, ``htx`` and ``dtx`` are idle,
-       ``rate_ack`` shows the running rate, ring requests are answered with
-       an error
+     - ``hrx`` and ``drx`` beats are dropped, ``htx`` and ``dtx`` are idle
+       from the first core clock edge, ``rate_ack`` shows the running rate,
+       ring requests are answered with an error
      - each direction starts at the next beat with ``sof`` set; the queue
        state is cleared in 64 core cycles, and ring requests get an error
-       until the ring side has seen the reset notice a few ``ring_clk``
-       cycles later
+       until the ring side has seen the reset notice, for the number of
+       ``ring_clk`` cycles that the specification gives (register ring)
    * - ``trace_rst_n``
      - both trace stages are cleared and ``trc_out_valid`` is low from the
        first ``trace_clk`` edge
      - the first beat after the release has passed the synchronizer is
        passed normally
    * - ``ring_rst_n``
-     - the node is idle and ``ring_out_valid`` is low; a request in flight
-       is dropped without a response
+     - the node is idle and ``ring_out_valid`` is low from the first
+       ``ring_clk`` edge; a request in flight is dropped without a response
      - the core side ends the handshake of the dropped request by itself
 
 The netlist and four-state benches start traffic about 400 ns after the
@@ -238,7 +241,8 @@ Rate switch
 The PHYs and the exerciser must follow the handshake of the specification
 (clocks and rate switch):
 
-1. The exerciser changes ``rate_sel``, which may change at any time.
+1. The exerciser changes ``rate_sel``, at any time outside the window
+   before the end of a core reset that Resets gives.
 2. Each PHY finishes the flit in progress, may start further flits for at
    most 8 cycles of its current clock, and then holds ``valid`` low.
 3. The block waits until neither ``hrx_valid`` nor ``drx_valid`` has been

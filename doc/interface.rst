@@ -346,8 +346,10 @@ Requests that meet
      - the order is free: the read may return the word before or after them
    * - counter increment and ``CLEAR_COUNTERS`` in one cycle
      - the counter is cleared and that increment is lost
-   * - policy write while a completion of that queue is decided
-     - the order is free: the decision uses the old or the new policy
+   * - register write and a decision or TLP that uses the register
+     - the write acts in one core cycle between the last byte of its request
+       and the first byte of its response. A decision or TLP in that cycle
+       sees the old or the new value
    * - ring request and core reset
      - an error response
    * - ``rate_sel`` change during a flit
@@ -362,8 +364,8 @@ Requests that meet
      - a beat carries parts of at most five and completes at most four
        headers; each read is recorded in the beat that completes its
        header, and none is lost to a limit per beat
-   * - CQ write crossing into a next flit that is not changeable, or that
-       does not directly follow
+   * - CQ write of a changeable flit crossing into a next flit that is not
+       changeable, or that does not directly follow
      - no lookup is made: the completion passes, its command entry is
        kept and it counts as ``STRADDLED``
    * - crossing lookup and the lookups of beat 0 of the flit that holds its
@@ -372,7 +374,7 @@ Requests that meet
        8 of that flit, and one that cannot passes without a lookup and counts
        as ``OVER_FOUR``
    * - early and main boundary states that differ only in the count of CQ
-       writes ahead of a crossing header
+       writes ahead of a crossing CQ write
      - the next flit is started from another state: its early lookups are
        refused and it takes no held completion. The main parse's count
        decides, so the crossing write is looked up only when fewer than four

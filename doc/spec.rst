@@ -22,7 +22,8 @@ A flit is 256 bytes and travels as four 64-byte beats on consecutive cycles.
 Byte k of a beat is ``data[8k+7:8k]`` and byte k of beat b is flit byte
 ``64b + k``. The first beat of a flit has ``*_sof`` set. A flit whose four
 beats are not on four consecutive valid cycles, or that is cut short by a new
-``*_sof``, is incomplete: it passes unchanged and is not parsed.
+``*_sof``, is incomplete: it passes unchanged and is not parsed. A valid
+beat without ``*_sof`` after the fourth beat of a flit is forbidden input.
 
 .. list-table:: Flit layout
    :header-rows: 1
@@ -349,13 +350,13 @@ it is dropped. The flit after it is then judged by the framing check below,
 and it is started from another state when the two restarts left different
 boundary states.
 
-The two states can differ only after a corrected flit whose correction moved
-a TLP start, changed a CQ write ahead of the header that crosses the flit
-end, or changed that header. The compared state is the carry and, for a
-header that crosses the flit end, its start DW, the number of its DW in the
-flit, those DW themselves and the count of CQ writes ahead of it in its flit
-(up to four). The count decides whether the crossing CQ write is looked up
-or passes as ``OVER_FOUR``, so a flit whose two states differ in the count
+The compared state is the carry and, for an MRd header or a possible CQ
+write that crosses the flit end, its start DW, its DW in the flit and the
+count of CQ writes ahead of it in its flit (up to four). The two states can
+differ only after a corrected flit whose correction moved a TLP start,
+changed such a crossing TLP or changed a CQ write ahead of it. The count
+decides whether the crossing CQ write is looked up or passes as
+``OVER_FOUR``, so a flit whose two states differ in the count
 alone is started from another state, and the main parse decides the crossing
 write by its own count. Other DW of the tail are not compared, so a
 correction there leaves the states equal. A flit that the early parse did
@@ -369,8 +370,8 @@ throughput goal's packings the fourth of four CQ writes starting in beats 0
 and 1 misses it in such a flit. In general, a CQ write whose key can then no
 longer be read by cycle 8 + b passes unjammed and is counted as
 ``OVER_FOUR``. Such a flit takes no held completions, because its free slots
-were found by the early parse. Beat 0 of the first gapless flit after it has
-its lookups read a cycle late too, since no early lookup of a later flit is
+were found by the early parse. Every early lookup of the first gapless flit
+after it is read from its cycle 7, since no early lookup of a later flit is
 issued while the main parse issues. The run of such flits lasts until the
 two states agree again or an idle cycle comes. A flit after an idle cycle
 starts from the main state whenever the flit before may have left the two
@@ -398,7 +399,8 @@ has the flag registered in cycle 6 with the outcome of the framing check, and
 its early lookups are held so that none is compared before cycle 7. The table
 drops every lookup of a flit that is not changeable in its compare cycle,
 before any valid bit is cleared, so a flit that is not changeable never
-clears a command entry.
+clears a command entry. Such a flit's lookups take read cycles only until
+its flag is registered, and later ones are refused without a read.
 
 A result can thus reach the jam engine in cycle 7 of its flit, together with
 the flit descriptor, or in cycle 6 + b for a CQ write that starts in beat
@@ -454,27 +456,32 @@ queue (``POLICY[q]``):
    * - 1
      - delay
      - hold until the command's fetch time plus ``DELAY_CYCLES``; pass if that
-       time has already come
+       time is not after now
    * - 2
      - corrupt
      - replace the status (DW 7 bits 31:17) with ``STATUS_VALUE``
    * - 3
      - reorder
-     - hold for ``REORDER_CYCLES`` from now, so that completions that follow
-       it reach the host first
+     - hold until now plus ``REORDER_CYCLES``, so that completions that
+       follow it reach the host first
 
+In the table, now is the core cycle counter of the cycle after the lookup's
+compare cycle.
 With ``CONTROL.JAM_ENABLE`` clear every completion passes, but lookups still
 run and clear their entries. A CQ write that crosses into the next flit can
 only be corrupted (in the flit that holds its DW 7, when that flit is
 changeable too); delay and reorder pass it and count it as straddled.
 
 A crossing CQ write is completed by the next parsed flit. Its lookup is made
-only when that flit is changeable and its beat 0 directly follows the
-crossing flit. In every other case (a gap, a flit that is not parsed, or a
-parsed flit that is not changeable, such as a corrected one) no lookup is
-made. The completion passes, its command entry is kept, ``MATCHED`` and
-``UNMATCHED`` do not change, and it counts as ``STRADDLED`` once the flit
-that holds its DW 7 is parsed. An aligned flit that puts the direction in
+only when its own flit and that flit are both changeable and the beat 0 of
+that flit directly follows the crossing flit. When its own flit is not
+changeable, no lookup is made and it counts as ``NOT_CHANGEABLE``, not as
+``STRADDLED``, once the next flit is parsed, also when that flit is
+changeable. In every other case (a gap, a next flit that is not parsed, or
+one that is not changeable, such as a corrected one) no lookup is made. The
+completion passes, its command entry is kept, ``MATCHED`` and ``UNMATCHED``
+do not change, and it counts as ``STRADDLED`` once the flit that holds its
+DW 7 is parsed. An aligned flit that puts the direction in
 step drops the open header, so such a write is never counted.
 
 Hold and reinsertion
@@ -487,7 +494,8 @@ state, the original FSN and DW offset, the reinsertion FSN and slot, the
 release time in flops, and the 256-bit CQ write in the four
 held-completion memories.
 
-- Hold: the 8 DW of the completion become eight NOPs. The entry is HELD.
+- Hold: the 8 DW of the completion become eight zero DW (NOPs). The entry
+  is HELD.
 - Corrupt: the entry is CORRUPT and keeps the FSN and DW offset only.
 - A HELD entry becomes ready once its release time has come. Entries become
   ready one a cycle, in order of release time and then of entry (lowest
@@ -511,10 +519,12 @@ held-completion memories.
   slots. Entries are tested for this one a cycle in turn, so an entry can
   be counted up to ``HOLD_DEPTH`` cycles after it becomes overdue.
 
-Acknowledgements come from the snoop. When ACK or NAK(a) arrives, every
-INSERTED entry with a reinsertion FSN not newer than ``a`` is freed, every
-CORRUPT entry with an original FSN not newer than ``a`` is freed, and a HELD
-or INSERTED entry forgets its original FSN once it is not newer than ``a``.
+Acknowledgements come from the snoop. ACK or NAK(a) acts on every entry at
+once in cycle 10 of its downstream flit (beat 0 in the ``hrx`` input
+register in cycle 0). Every INSERTED entry with a reinsertion FSN not newer
+than ``a`` is freed, every CORRUPT entry with an original FSN not newer than
+``a`` is freed, and a HELD or INSERTED entry forgets its original FSN once it
+is not newer than ``a``.
 
 Replays
 ~~~~~~~
@@ -525,8 +535,8 @@ A good payload flit older than the expected number is a replayed copy.
   DW offsets and slots (removals, corruptions and insertions), and no new
   change is made.
 - Corrected copy with a recorded change: it leaves with its received bytes,
-  a CRC that is the correct one inverted, and valid FEC for that CRC, so
-  that the host asks for it again. Nothing is cancelled, and every entry is
+  the CRC of those bytes inverted, and valid FEC for that CRC, so that the
+  host asks for it again. Nothing is cancelled, and every entry is
   kept.
 - Bad copy, or no recorded change: it passes unchanged.
 
@@ -576,9 +586,9 @@ One ``fakeregfile_128x64`` macro indexed by tag bits 6:0 holds the full
 14-bit tag, queue, SQ index and length of each outstanding SQ fetch, with 128
 valid flops. The parser writes it through the fetch write queue. A fetch
 whose entry is occupied when it leaves the queue is counted and not
-recorded. The snoop reads the entry for each CplD, compares the whole tag,
-and clears the valid flop on the completion whose byte count equals its own
-payload length.
+recorded. The snoop reads the entry for each SQ-entry position of a CplD,
+compares the whole tag, and clears the valid flop when it takes the last SQ
+entry of the completion whose byte count equals its own payload length.
 
 Queue state
 ~~~~~~~~~~~
@@ -626,8 +636,12 @@ taps the first stage and changes nothing. Its own receive unit gives the
 verdicts above, and it then follows the sequence rules. From good,
 in-sequence flits it takes doorbells (queue-state writes), SQ entries of
 completions whose tag hits the fetch-tag table (command inserts with the
-fetch time, the core cycle counter at that moment), and from every good flit
-the acknowledgement for the jam engine.
+fetch time), and from every good flit the acknowledgement for the jam engine.
+With beat 0 of a flit in the ``hrx`` input register in cycle 0, the fetch
+time of an SQ entry in beat b is the core cycle counter of cycle 11 + b. The
+snoop takes every SQ-entry position of a CplD, whether its tag hits or not,
+one a cycle in DW order, so an entry is a cycle later for each position
+queued ahead of it.
 
 A command is in the table, ready for lookup, at most 32 cycles after beat 0
 of the flit that carries its SQ entry was sampled from ``hrx``. A fetch is in
@@ -680,7 +694,12 @@ At a switch to 64 GT/s a falling edge of ``pclk32`` is a rising edge of
 ``pclk64``, so such a beat would last half a cycle of ``pclk64`` and no core
 edge would sample it.
 
-During a core reset the branch follows ``rate_sel`` directly, and
+During a core reset each branch follows ``rate_sel`` through its own
+synchronizer, and from its second edge after ``core_rst_n`` rises it follows
+the core's select instead. The two must agree by then, or both branches can
+be on for up to two ``pclk64`` edges and cut a runt pulse into the core
+clock, so ``core_rst_n`` and ``rate_sel`` must keep the limits of the Resets
+table.
 ``rate_ack`` shows the rate of the running clock. ``scan_mode`` may change only
 while ``scan_clk`` is low, because the scan branch's gate holds its state
 while the clock is high.
@@ -701,10 +720,13 @@ own domain, and acts alone.
    * - reset
      - effect
    * - ``core_rst_n``
-     - ``hrx`` and ``drx`` beats are dropped, ``htx`` and ``dtx`` are idle,
-       and ``rate_ack`` shows the running rate; every core flop, valid
-       bit, entry, queue and counter is cleared and the registers return
-       to their reset values.
+     - It must stay low for at least 20 ns, and ``rate_sel`` must not change
+       in the last 20 ns before it rises.
+       ``hrx`` and ``drx`` beats are dropped, ``htx`` and ``dtx`` are idle
+       from the first core clock edge after assertion, so each can stay
+       valid for at most one cycle, and ``rate_ack`` shows the running rate.
+       Every core flop, valid bit, entry, queue and counter is cleared and
+       the registers return to their reset values.
        After release each direction starts at the next beat with ``sof``
        set, both directions are out of step, and memory contents are
        ignored until written. A ring request in flight gets an error
@@ -717,9 +739,10 @@ own domain, and acts alone.
        synchronizer. The first beat after that is passed normally.
        ``trc_out_data`` is not defined while ``trc_out_valid`` is low
    * - ``ring_rst_n``
-     - the ring node is idle and ``ring_out_valid`` is low; a request in
-       flight is dropped with no response, and the core side ends its
-       handshake by itself
+     - the ring node is idle and ``ring_out_valid`` is low from the first
+       ``ring_clk`` edge after assertion, so it can stay high for at most one
+       cycle. A request in flight is dropped with no response, and the
+       core side ends its handshake by itself
    * - any
      - a port whose logic is in reset accepts no transfer
 
@@ -766,17 +789,25 @@ response (byte 1 bit 7 set) is forwarded unchanged. Forwarding adds two
 ``ring_clk`` cycles, because a frame for this node and a response both start
 with a zero byte and only byte 1 tells them apart. A request with hop count 0 is for this node: it is not
 forwarded, and this node sends the response once the core has answered. The
-ring carries one transaction at a time, so a response never meets another
-frame. The node sends its response only while ``ring_in_valid`` is low, and
-drops a frame for this node that arrives while a transaction is outstanding.
-A frame for this node that is shorter than eight bytes is dropped without a
+first byte of the response leaves 8 ``ring_clk`` cycles after the last byte
+of the request arrived (three to raise the request, one for the core's
+answer, four to see the acknowledge and start sending), or 9 for a
+queue-state read at 32 GT/s. A synchronizer that resolves a cycle late, or a
+rate switch that stops the core clock meanwhile, makes it at most 11. A
+queue-state read during the clear of the queue state after a core reset
+waits for the clear and takes at most 18. The ring carries one transaction
+at a time, so a response never meets another frame. The node sends its
+response only while ``ring_in_valid`` is low, and drops a frame for this
+node that arrives while a transaction is outstanding. A frame for this node that is shorter than eight bytes is dropped without a
 response.
 
 An error response (0xC0 with the command in the low bits) is given for an
 unmapped or unaligned address, for an unknown command, for a core in reset,
-and for every request until the ring side has seen the core reset notice,
-which takes a few ``ring_clk`` cycles after the core reset is released. A
-request that the core answered before a core reset keeps its success.
+and for every request until the ring side has seen the core reset notice.
+A request whose last byte arrives in the first six ``ring_clk`` cycles after
+``core_rst_n`` rises can get this error, and every later one is answered
+normally. A request that the core answered before a core reset keeps its
+success.
 
 Registers
 ~~~~~~~~~
