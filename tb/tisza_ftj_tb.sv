@@ -68,6 +68,7 @@ module tisza_ftj_tb;
     bit lost;
     int inserted_fsn = -1;
     int inserted_slot = -1;
+    int host_status = -1;                 // status of the copy that the host took
   endclass
 
   class command_rec;
@@ -105,7 +106,7 @@ module tisza_ftj_tb;
   // TLP boundary at the end of a flit's TLP area, as a parse commits it
   class boundary;
     int carry;                            // DW still to come of the TLP in progress
-    bit open;                             // a header crosses the flit end
+    bit open;                             // an MRd or possible CQ write crosses the flit end
     int offset;                           // its start DW
     int count;                            // its DW in this flit
     int cq_before;                        // CQ writes ahead of it in its flit, at most four
@@ -221,6 +222,8 @@ module tisza_ftj_tb;
   int policy[64];
   int delay_cycles = 0;
   int reorder_cycles = 0;
+  int delay_before = -1;                  // value that a DELAY_CYCLES write in flight replaces
+  int reorder_before = -1;                // value that a REORDER_CYCLES write in flight replaces
   int status_value = 0;
   int overdue_cycles = 0;
   int hold_depth = 32;
@@ -300,6 +303,7 @@ module tisza_ftj_tb;
   int core_assert_cycle = 0;
   int entry_cycle[int];
   bit go_back_n = 1;
+  bit host_keeps = 0;                     // keeps good flits after a lost one, also under go-back-N
   int device_nak_seen = -1;
   int replay_error[int];
   int host_link_errors[int];              // FSN to copies that reach the host damaged
@@ -312,11 +316,23 @@ module tisza_ftj_tb;
   int pending_cross_serial = -1;
   bit pending_cross_direct = 0;           // no flit checked since the crossing one
   int passed_cross_serial = -1;           // crossing CQ write counted without a lookup
+
+  // Kept span, from the oldest to the newest FSN of the good payload flits passed out of
+  // sequence. A host may have kept such a flit, so no copy of an FSN in the span is changeable,
+  // and a newer aligned flit puts the direction in step only when the expected FSN lies in the
+  // span, since otherwise its replay will come. The span is emptied once a parsed flit is not older
+  // than its newest FSN.
+  bit kept_valid = 0;
+  int kept_oldest;
+  int kept_newest;
   int live_entries = 0;
   int entry_fsn[int];                     // serial to reinsertion or corrupt FSN
   int entry_kind[int];                    // 1 held, 2 corrupt, 3 inserted
   bit dn_in_step = 0;
   int dn_expected = 0;
+  bit dn_gap_valid = 0;                   // host flits stepped over by an aligned flit
+  int dn_gap_next = 0;                    // first of them not yet parsed
+  int dn_gap_end = 0;                     // the aligned flit
 
   // Early and main parse mirror. The early parse frames the received bytes and starts a gapless
   // flit after a parsed one from its own state. The main parse frames the corrected bytes.
@@ -811,7 +827,16 @@ module tisza_ftj_tb;
     end
     if (!payload)
       return;
+
+    // The flits that an aligned flit steps over while in step begin with one that failed at the
+    // device too, so their replays come. The next good copy of each is parsed in turn, and only
+    // the latest run is kept.
     if (is_aligned(decoded) && (!dn_in_step || seq_newer(fsn, dn_expected))) begin
+      if (dn_in_step) begin
+        dn_gap_valid = 1;
+        dn_gap_next = dn_expected;
+        dn_gap_end = fsn;
+      end
       parsed = 1;
       dn_in_step = 1;
       dn_expected = (fsn + 1) % 1024;
@@ -820,6 +845,13 @@ module tisza_ftj_tb;
     end else if (fsn == dn_expected) begin
       parsed = 1;
       dn_expected = (fsn + 1) % 1024;
+      if (dn_gap_valid && (dn_expected - dn_gap_next + 1024) % 1024 == 512)
+        dn_gap_valid = 0;
+    end else if (dn_gap_valid && fsn == dn_gap_next) begin
+      parsed = 1;
+      dn_gap_next = (fsn + 1) % 1024;
+      if (dn_gap_next == dn_gap_end)
+        dn_gap_valid = 0;
     end
     if (!parsed)
       return;
@@ -947,27 +979,29 @@ module tisza_ftj_tb;
     device_replay((ackn + 1) % 1024, go_back_n ? seq_diff(up_next_fsn, ackn + 1) : 1);
   endfunction
 
+  function automatic flit_rec replay_copy(int fsn);
+    flit_rec copy = new_rec();
+    copy.data = up_sent[fsn].data;
+    copy.owner = up_sent[fsn].owner;
+    copy.part = up_sent[fsn].part;
+    copy.nop = up_sent[fsn].nop;
+    copy.fetches = up_sent[fsn].fetches;
+    copy.fsn = fsn;
+    copy.payload = 1;
+    copy.replay = 1;
+    if (replay_error.exists(fsn)) begin
+      copy.error_kind = replay_error[fsn];
+      replay_error.delete(fsn);
+    end
+    return copy;
+  endfunction
+
   function automatic void device_replay(int from, int count);
     up_item replays[$];
     for (int i = 0; i < count; i++) begin
       int fsn = (from + i) % 1024;
-      flit_rec copy;
-      if (up_sent[fsn] == null)
-        continue;
-      copy = new_rec();
-      copy.data = up_sent[fsn].data;
-      copy.owner = up_sent[fsn].owner;
-      copy.part = up_sent[fsn].part;
-      copy.nop = up_sent[fsn].nop;
-      copy.fetches = up_sent[fsn].fetches;
-      copy.fsn = fsn;
-      copy.payload = 1;
-      copy.replay = 1;
-      if (replay_error.exists(fsn)) begin
-        copy.error_kind = replay_error[fsn];
-        replay_error.delete(fsn);
-      end
-      replays.push_back(item(copy));
+      if (up_sent[fsn] != null)
+        replays.push_back(item(replay_copy(fsn)));
     end
     for (int i = replays.size() - 1; i >= 0; i--)
       up_queue.push_front(replays[i]);
@@ -1000,14 +1034,14 @@ module tisza_ftj_tb;
     end
     if (fsn == host_expected) begin
       host_accept(corrected);
-      while (!go_back_n && host_buffer.exists(host_expected)) begin
+      while ((!go_back_n || host_keeps) && host_buffer.exists(host_expected)) begin
         flit_t next = host_buffer[host_expected];
         host_buffer.delete(host_expected);
         host_accept(next);
       end
       host_nak_pending = 0;
     end else if (seq_newer(fsn, host_expected)) begin
-      if (!go_back_n)
+      if (!go_back_n || host_keeps)
         host_buffer[fsn] = corrected;
       host_want_replay();
     end
@@ -1062,8 +1096,27 @@ module tisza_ftj_tb;
     if (cq.must_corrupt && host_tlp[7][31:17] != 15'(status_value))
       fail($sformatf("host: CQ write %0d should have had its status replaced", serial));
     cq.delivered++;
+    cq.host_status = host_tlp[7][31:17];
     if (cq.delivered > 1)
       fail($sformatf("host: CQ write %0d delivered %0d times", serial, cq.delivered));
+  endfunction
+
+  // KEPT SPAN
+  function automatic bit in_kept(int fsn);
+    return kept_valid && seq_diff(fsn, kept_oldest) < 512 && seq_diff(kept_newest, fsn) < 512;
+  endfunction
+
+  function automatic void kept_extend(int fsn);
+    if (!kept_valid || seq_diff(fsn, kept_oldest) >= 512)
+      kept_oldest = fsn;
+    if (!kept_valid || seq_diff(kept_newest, fsn) >= 512)
+      kept_newest = fsn;
+    kept_valid = 1;
+  endfunction
+
+  // A newer aligned flit may skip the expected FSN
+  function automatic bit may_skip();
+    return in_kept(up_expected);
   endfunction
 
   // UPSTREAM FLIT CHECK
@@ -1080,6 +1133,7 @@ module tisza_ftj_tb;
     bit changeable;
     bit resync = 0;
     bit early_resync;
+    bit kept = 0;
     bit trust;
     int fill;
     int action[int];
@@ -1101,15 +1155,16 @@ module tisza_ftj_tb;
       count(UP_CORRECTED);
     if (verdict == VERDICT_BAD)
       count(UP_BAD);
-    early_resync = is_aligned(in) && (!up_in_step || seq_newer(fsn_of(in), up_expected));
+    early_resync = is_aligned(in) && (!up_in_step || (seq_newer(fsn_of(in), up_expected) && may_skip()));
     if (verdict != VERDICT_BAD && payload) begin
-      if (is_aligned(decoded) && (!up_in_step || seq_newer(fsn, up_expected))) begin
+      if (is_aligned(decoded) && (!up_in_step || (seq_newer(fsn, up_expected) && may_skip()))) begin
         parsed = 1;
         resync = 1;
         up_in_step = 1;
         up_expected = (fsn + 1) % 1024;
       end else if (!up_in_step || seq_newer(fsn, up_expected)) begin
         count(UP_OUT_OF_SEQ);
+        kept_extend(fsn);
       end else if (fsn == up_expected) begin
         parsed = 1;
         up_expected = (fsn + 1) % 1024;
@@ -1117,7 +1172,12 @@ module tisza_ftj_tb;
         replayed = 1;
       end
     end
-    changeable = parsed && verdict == VERDICT_CLEAN;
+    if (parsed) begin
+      kept = in_kept(fsn);
+      if (seq_diff(kept_newest, fsn) >= 512 || fsn == kept_newest)
+        kept_valid = 0;
+    end
+    changeable = parsed && verdict == VERDICT_CLEAN && !kept;
 
     if (parsed)
       foreach (rec.fetches[i])
@@ -1172,6 +1232,9 @@ module tisza_ftj_tb;
       else if (stored_crc(out) != ~crc_of(out) && stored_crc(out) != ~crc_of(corrected))
         fail($sformatf("poisoned copy of flit %0d: CRC is not the inverted one", fsn));
       count(POISONED);
+    end else if (kept) begin
+      fail($sformatf("flit %0d changed although its FSN lies in the span of good flits passed out of sequence",
+                     fsn));
     end else if (!changeable) begin
       fail($sformatf("flit %0d changed although not changeable (verdict %s, payload %b, parsed %b)",
                      fsn, verdict.name(), payload, parsed));
@@ -1527,6 +1590,14 @@ module tisza_ftj_tb;
     return {get_dw(data, position + 3), get_dw(data, position + 2)} >> 22 == CQ_BASE >> 22;
   endfunction
 
+  // An MWr of length 4 whose header crosses the flit end or whose address lies in the CQ window
+  function automatic bit may_be_cq_write(flit_t data, int position);
+    dw_t first = get_dw(data, position);
+    if (first[7:0] != TYPE_MWR || first[17:8] != 10'd4)
+      return 0;
+    return position + 4 > TLP_DW || is_cq_start(data, position);
+  endfunction
+
   function automatic boundary frame(flit_t data, boundary start);
     boundary state = new();
     int position = start.carry;
@@ -1539,7 +1610,7 @@ module tisza_ftj_tb;
     if (starts.size() > 0) begin
       int last = starts[starts.size() - 1];
       logic [7:0] kind = get_dw(data, last)[7:0];
-      state.open = (kind == TYPE_MWR && last + 8 > TLP_DW) || (kind == TYPE_MRD && last + 4 > TLP_DW);
+      state.open = (kind == TYPE_MRD && last + 4 > TLP_DW) || (may_be_cq_write(data, last) && last + 8 > TLP_DW);
       if (state.open) begin
         state.offset = last;
         state.count = TLP_DW - last;
@@ -1553,8 +1624,9 @@ module tisza_ftj_tb;
     return state;
   endfunction
 
-  // The compared state is the carry and, for an open header, its offset, its DW in the flit, the
-  // DW themselves and the count of CQ writes ahead of it.
+  // The compared state is the carry and, for an MRd header or a possible CQ write that crosses the
+  // flit end, its offset, its DW in the flit, the DW themselves and the count of CQ writes ahead of
+  // it. Another TLP ahead of the end decides nothing in the next flit but its carry.
   function automatic bit same_boundary(boundary a, boundary b);
     if (a.carry != b.carry || a.open != b.open)
       return 0;
@@ -1643,20 +1715,38 @@ module tisza_ftj_tb;
       return 2;
     end
     if (code == POLICY_REORDER) begin
-      cq.release_low = rec.drive_cycle + 6 + reorder_cycles;
-      cq.release_high = rec.drive_cycle + 15 + reorder_cycles;
+      int shortest = reorder_cycles;
+      int longest = reorder_cycles;
+      if (reorder_before >= 0 && reorder_before < shortest)
+        shortest = reorder_before;
+      if (reorder_before > longest)
+        longest = reorder_before;
+      cq.release_low = rec.drive_cycle + 6 + shortest;
+      cq.release_high = rec.drive_cycle + 15 + longest;
     end else begin
-      cq.release_low = fetch_time + delay_cycles;
-      cq.release_high = fetch_time + INSERT_BOUND + 2 + delay_cycles;
-      if (cq.release_high < rec.drive_cycle + 6)
-        return 0;
-      if (cq.release_low <= rec.drive_cycle + 15) begin
-        cq.release_known = 1;
-        return -1;
-      end
+      int outcome = delay_outcome(cq, fetch_time, delay_cycles, rec.drive_cycle);
+      if (delay_before >= 0
+          && delay_outcome(cq, fetch_time, delay_before, rec.drive_cycle) != outcome)
+        outcome = -1;
+      return outcome;
     end
     cq.release_known = 1;
     return 1;
+  endfunction
+
+  // Delay decision under one DELAY_CYCLES value: 0 passes, 1 holds, -1 either. The release time of
+  // a possible hold widens the bounds kept for the CQ write.
+  function automatic int delay_outcome(cq_rec cq, int fetch_time, int setting, int drive_cycle);
+    int low = fetch_time + setting;
+    int high = fetch_time + INSERT_BOUND + 2 + setting;
+    if (high < drive_cycle + 6)
+      return 0;
+    if (!cq.release_known || low < cq.release_low)
+      cq.release_low = low;
+    if (!cq.release_known || high > cq.release_high)
+      cq.release_high = high;
+    cq.release_known = 1;
+    return low <= drive_cycle + 15 ? -1 : 1;
   endfunction
 
   // TRACE BUS
@@ -1973,7 +2063,9 @@ module tisza_ftj_tb;
     up_expected = 0;
     dn_in_step = 0;
     dn_expected = 0;
+    dn_gap_valid = 0;
     up_record.delete();
+    kept_valid = 0;
     pending_cross_serial = -1;
     passed_cross_serial = -1;
     main_boundary = new();
@@ -4138,17 +4230,27 @@ module tisza_ftj_tb;
     check_counters("review count");
   endtask
 
-  // Two aligned flits. In the first part a clean flit ends inside a data MWr that runs eight DW
+  // Four aligned flits. In the first part a clean flit ends inside a data MWr that runs eight DW
   // into a corrected flit, whose errors set ALIGNED and raise the FSN by one in its received DLP.
   // The early parse restarts that flit and frames the received DW 0 as a 104-DW MWr, while the main
   // parse takes it in order and carries the MWr on. The gapless flit after it then starts from
   // another state: it must take no held completion and has four CQ writes in beats 0 and 1. In the
   // second part a bad flit cuts a long MWr, and the next flit is a clean aligned one with a newer
-  // FSN, free slot 0 and four CQ writes from DW 8. Both parses restart it, so it must take the held
-  // completion that is ready and look up all four CQ writes.
+  // FSN, free slot 0 and four CQ writes from DW 8. Its expected FSN never passed good, so it passes
+  // out of sequence and the replays of both come. In the third part flit N is bad with an MWr that
+  // runs into N + 1, the good N + 1 passes out of sequence and the device replays N alone. The
+  // gapless N + 2 is clean and aligned with four CQ writes in beats 0 and 1. Its expected FSN lies
+  // in the kept span, so both parses restart it, and only the early lookups reach all four: each
+  // must be corrupted, and OVER_FOUR must not move. In the fourth part a core reset leaves the
+  // direction out of step, and its first flit is aligned with four CQ writes of unknown commands
+  // in beats 0 and 1, which must all be looked up (UNMATCHED 4, OVER_FOUR 0).
   task automatic test_review_aligned();
     int numbers[$];
     int held[$];
+    int restarted[$];
+    int first;
+    logic [31:0] over_four;
+    logic [31:0] value;
     flit_rec rec;
     dw_queue_t data;
     policy[9] = POLICY_CORRUPT;
@@ -4156,7 +4258,7 @@ module tisza_ftj_tb;
     status_value = 15'h0F0;
     reorder_cycles = 2;
     configure(1);
-    fetch_commands(9, 8, numbers);
+    fetch_commands(9, 12, numbers);
     fetch_commands(10, 2, held);
     while (dn_stream.size() > 0)
       dn_send(1);
@@ -4205,8 +4307,59 @@ module tisza_ftj_tb;
     wait_idle(80);
     drain_held();
     show_counters("review aligned, clean restart:", '{MATCHED, CORRUPTED, OVER_FOUR, REINSERTED, UP_BAD});
+
+    // Clean aligned flit after a selective replay
+    ring_read(counter_address(OVER_FOUR), over_four);
+    host_keeps = 1;
+    host_ack_enable = 0;
+    data = {};
+    for (int i = 0; i < 16; i++)
+      data.push_back(32'h6666_0000 + i);
+    up_pad_to(50);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_queue.push_back(item(up_take_flit(2)));
+    first = (up_next_fsn + 1023) % 1024;
+    up_send(1);
+    up_queue.push_back(item(replay_copy(first), 3));
+    up_pad_to(0);
+    for (int k = 8; k < 12; k++)
+      restarted.push_back(up_cq_write(numbers[k]));
+    up_send(1);
+    wait_idle(80);
+    host_keeps = 0;
+    host_buffer.delete();
+    host_ack_enable = 1;
+    host_ack_dirty = 1;
+    up_send(1);
+    wait_idle(ACK_SETTLE);
+    show_counters("review aligned, kept restart:", '{MATCHED, CORRUPTED, OVER_FOUR, UP_BAD, UP_OUT_OF_SEQ});
+    foreach (restarted[i])
+      if (cq_writes[restarted[i]].delivered != 1 || cq_writes[restarted[i]].host_status != status_value)
+        fail($sformatf("review aligned: CQ write %0d after the kept restart reached the host %0d times with status %h",
+                       restarted[i], cq_writes[restarted[i]].delivered, cq_writes[restarted[i]].host_status));
+    ring_read(counter_address(OVER_FOUR), value);
+    if (value != over_four)
+      fail($sformatf("review aligned: OVER_FOUR moved from %0d to %0d after the kept restart", over_four, value));
     check_counters("review aligned");
     check_live_entries("review aligned");
+
+    // First aligned flit after a core reset
+    core_reset(10);
+    wait_cycles(20);
+    policy[9] = POLICY_CORRUPT;
+    configure(1);
+    up_pad_to(0);
+    for (int k = 0; k < 4; k++)
+      void'(up_cq_write_unknown(9, 16'hE000 + k));
+    up_send(1);
+    wait_idle(80);
+    show_counters("review aligned, out of step:", '{UNMATCHED, OVER_FOUR, UP_OUT_OF_SEQ});
+    ring_read(counter_address(UNMATCHED), value);
+    ring_read(counter_address(OVER_FOUR), over_four);
+    if (value != 4 || over_four != 0)
+      fail($sformatf("review aligned: first flit after core reset gave UNMATCHED %0d and OVER_FOUR %0d", value,
+                     over_four));
+    check_counters("review aligned, out of step");
   endtask
 
   // A corrected flit whose one error lengthens its last TLP by eight DW in the received bytes, so
@@ -4286,6 +4439,536 @@ module tisza_ftj_tb;
     check_live_entries("replay slot");
   endtask
 
+  // Flit N is lost on the way in, with an MWr that crosses into N + 1, and the good N + 1 passes
+  // out of sequence with a CQ write at DW 5. The device replays both three cycles later. The host
+  // keeps good flits that arrive after a lost one and takes the first good copy of each FSN, so
+  // it takes the CQ write from its kept copy of N + 1 and drops the replayed one. The completion
+  // must reach it exactly once, first on a reorder queue and then on a corrupt queue, where a
+  // corruption may count only on a copy that the host takes.
+  task automatic kept_copy_pair(int number, int spacing);
+    dw_queue_t data;
+    int serial;
+    int first;
+    for (int i = 0; i < 10; i++)
+      data.push_back(32'h6666_0000 + i);
+    up_pad_to(50);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_queue.push_back(item(up_take_flit(2)));
+    first = (up_next_fsn + 1023) % 1024;
+    serial = up_cq_write(number);
+    up_queue.push_back(item(up_take_flit(0)));
+    up_queue.push_back(item(replay_copy(first), 3));
+    up_queue.push_back(item(replay_copy((first + 1) % 1024)));
+    wait_idle(spacing);
+    for (int n = 0; n < 3; n++) begin
+      up_send(1);
+      wait_idle(8);
+    end
+    if (cq_writes[serial].delivered != 1)
+      fail($sformatf("replay kept copy: CQ write %0d of queue %0d reached the host %0d times",
+                     serial, cq_writes[serial].queue, cq_writes[serial].delivered));
+  endtask
+
+  task automatic test_replay_kept_copy();
+    int reordered[$];
+    int corrupted[$];
+    int taken = 0;
+    logic [31:0] value;
+    policy[12] = POLICY_REORDER;
+    policy[13] = POLICY_CORRUPT;
+    reorder_cycles = 30;
+    status_value = 15'h3C3;
+    configure(1);
+    fetch_commands(12, 1, reordered);
+    fetch_commands(13, 1, corrupted);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(reordered);
+    remove_from_pool(corrupted);
+    up_pad_to(0);
+    up_send(1);
+    wait_idle(20);
+
+    // Acknowledgements wait, so that the device replays when the bench says
+    host_keeps = 1;
+    host_ack_enable = 0;
+    kept_copy_pair(reordered[0], reorder_cycles + 40);
+    show_counters("replay kept copy, reorder:", '{HELD, REINSERTED, CORRUPTED, NOT_CHANGEABLE, UP_OUT_OF_SEQ});
+    kept_copy_pair(corrupted[0], 20);
+    show_counters("replay kept copy, corrupt:", '{HELD, REINSERTED, CORRUPTED, NOT_CHANGEABLE, UP_OUT_OF_SEQ});
+    host_keeps = 0;
+    host_buffer.delete();
+    host_ack_enable = 1;
+    host_ack_dirty = 1;
+    up_send(1);
+    wait_idle(ACK_SETTLE);
+
+    // Every corruption counted must be one that the host took
+    foreach (cq_writes[serial])
+      if (cq_writes[serial].host_status == status_value)
+        taken++;
+    ring_read(counter_address(CORRUPTED), value);
+    if (value != taken)
+      fail($sformatf("replay kept copy: CORRUPTED reads %0d, the host took %0d corrupted completions", value,
+                     taken));
+    check_counters("replay kept copy");
+    check_live_entries("replay kept copy");
+  endtask
+
+  // Corrected flit P, one idle cycle, then clean flit A with a CQ write of a corrupt-policy queue
+  // from DW 55, so that its DW 4 to 7 lie in flit B. B is clean and parsed, and follows A after a
+  // gap of 2, 0, 1 or 3 cycles. Only with no gap is the crossing write looked up and its status
+  // replaced. After a gap it passes, counts as STRADDLED and leaves its command in the table,
+  // where a second completion of the same command finds it.
+  task automatic test_cross_gap_two();
+    int numbers[$];
+    int gaps[4] = '{2, 0, 1, 3};
+    int serials[4];
+    flit_rec rec;
+    dw_queue_t data;
+    logic [31:0] earlier[3];
+    logic [31:0] later[3];
+    counter_t watched[3] = '{MATCHED, CORRUPTED, STRADDLED};
+    policy[42] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+    fetch_commands(42, 4, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+    for (int i = 0; i < 12; i++)
+      data.push_back(32'h4242_0000 + i);
+
+    foreach (gaps[g]) begin
+      foreach (watched[c])
+        ring_read(counter_address(watched[c]), earlier[c]);
+
+      // The error lies in a data DW, so it moves no boundary
+      up_pad_to(0);
+      up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+      rec = up_take_flit(7);
+      rec.error_byte = 4 * 6 + 2;
+      rec.error_value = 8'h10;
+      up_queue.push_back(item(rec));
+      up_pad_to(55);
+      serials[g] = up_cq_write(numbers[g]);
+      up_queue.push_back(item(up_take_flit(0), 1));
+      up_queue.push_back(item(up_take_flit(0), gaps[g]));
+      wait_idle(80);
+
+      foreach (watched[c])
+        ring_read(counter_address(watched[c]), later[c]);
+      if (gaps[g] == 0 && (later[0] - earlier[0] != 1 || later[1] - earlier[1] != 1 || later[2] != earlier[2]))
+        fail($sformatf("cross gap 0: MATCHED +%0d, CORRUPTED +%0d, STRADDLED +%0d where a lookup gives +1, +1, +0",
+                       later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2]));
+      if (gaps[g] != 0 && (later[0] != earlier[0] || later[1] != earlier[1] || later[2] - earlier[2] != 1))
+        fail($sformatf("cross gap %0d: MATCHED +%0d, CORRUPTED +%0d, STRADDLED +%0d where no lookup gives +0, +0, +1",
+                       gaps[g], later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2]));
+      if (cq_writes[serials[g]].host_status != (gaps[g] == 0 ? status_value : 0))
+        fail($sformatf("cross gap %0d: the host took status %0h", gaps[g], cq_writes[serials[g]].host_status));
+    end
+    show_counters("cross gap:", '{MATCHED, UNMATCHED, CORRUPTED, STRADDLED, UP_CORRECTED});
+
+    // Second completions: the command looked up with no gap is gone, the others must hit
+    foreach (watched[c])
+      ring_read(counter_address(watched[c]), earlier[c]);
+    foreach (gaps[g]) begin
+      up_pad_to(0);
+      void'(up_cq_write(numbers[g]));
+      up_send(1, 4);
+    end
+    wait_idle(80);
+    ring_read(counter_address(MATCHED), later[0]);
+    if (later[0] - earlier[0] != 3)
+      fail($sformatf("cross gap: the second completions hit %0d commands, the three passed after a gap must still be in the table",
+                     later[0] - earlier[0]));
+    show_counters("cross gap, second completions:", '{MATCHED, UNMATCHED, CORRUPTED, STRADDLED});
+    check_counters("cross gap");
+  endtask
+
+  // A completion of a reorder queue with REORDER_CYCLES 0 is held in a flit without free slots
+  // and is ready when corrected flit A comes. A has a CQ write at DW 8 whose address DW 11 has a
+  // byte corrected, so that only the corrected bytes put it in the CQ window, and ends with an
+  // MWr of length 11 from DW 53, whose header lies in A and whose data runs to DW 8 of flit B.
+  // B follows with no gap and has CQ writes at DW 9, 17 and 25 and free slots 5 and 6. The two
+  // parses differ only in the count ahead of an MWr that cannot be a CQ write, so B must be
+  // started from the committed state: it takes the held completion into slot 5 and keeps its
+  // early lookups, of which the third would miss its deadline if the main parse issued it.
+  task automatic test_corrected_mwr();
+    int numbers[$];
+    int held[$];
+    int serial;
+    int over_four;
+    flit_rec rec;
+    flit_rec last;
+    dw_queue_t data;
+    logic [31:0] value;
+    policy[9] = POLICY_CORRUPT;
+    policy[10] = POLICY_REORDER;
+    status_value = 15'h0F0;
+    reorder_cycles = 0;
+    configure(1);
+    fetch_commands(9, 4, numbers);
+    fetch_commands(10, 1, held);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+    remove_from_pool(held);
+    ring_read(counter_address(OVER_FOUR), value);
+    over_four = value;
+
+    // Held from a flit that has no slot of its own to give
+    up_pad_to(0);
+    serial = up_cq_write(held[0]);
+    for (int i = 0; i < 47; i++)
+      data.push_back(32'h1010_0000 + i);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    up_send(1);
+
+    up_pad_to(8);
+    void'(up_cq_write(numbers[3]));
+    up_pad_to(53);
+    data = {};
+    for (int i = 0; i < 11; i++)
+      data.push_back(32'h5353_0000 + i);
+    up_add(tlp_write(DATA_BASE, 14'h0, 16'h0100, data));
+    rec = up_take_flit(7);
+    rec.error_byte = 4 * 11;              // CQ_BASE 63:32, received outside the window
+    rec.error_value = 8'h01;
+    up_queue.push_back(item(rec, 30));
+    for (int k = 0; k < 3; k++)
+      void'(up_cq_write(numbers[k]));
+    last = up_take_flit(0);
+    up_queue.push_back(item(last));
+    wait_idle(80);
+
+    if (cq_writes[serial].inserted_fsn != last.fsn || cq_writes[serial].inserted_slot != 5)
+      fail($sformatf("corrected mwr: the held completion went into flit %0d slot %0d, not into slot 5 of flit %0d",
+                     cq_writes[serial].inserted_fsn, cq_writes[serial].inserted_slot, last.fsn));
+    ring_read(counter_address(OVER_FOUR), value);
+    if (value != over_four)
+      fail($sformatf("corrected mwr: OVER_FOUR rose by %0d, the early lookups of flit %0d were not kept",
+                     value - over_four, last.fsn));
+    drain_held();
+    show_counters("corrected mwr:", '{MATCHED, CORRUPTED, OVER_FOUR, REINSERTED, NOT_CHANGEABLE, UP_CORRECTED});
+    check_counters("corrected mwr");
+    check_live_entries("corrected mwr");
+  endtask
+
+  // A write of DELAY_CYCLES or REORDER_CYCLES acts while a gapless train of flits passes, each with
+  // one CQ write of queue 5 at DW 0. The cycle in which the write acts is not known to the bench,
+  // so each trial starts its train at another cycle after the write's first ring byte, and across
+  // the trials a decision falls in every cycle from SETTING_FIRST to SETTING_FIRST + 127. A
+  // completion decided while the write is in flight may follow the old or the new value, but it
+  // must reach the host exactly once. The first train must follow the old value throughout and the
+  // last the new one, so that the window is known to hold the cycle in which the write acts.
+  localparam int SETTING_COMMANDS = 8;
+  localparam int SETTING_TRIALS = 16;
+  localparam int SETTING_FIRST = 40;      // first train, in cycles after the first ring byte
+
+  // Four trials shifted by a cycle each, then the next four one train length later
+  function automatic int setting_offset(int trial);
+    return SETTING_FIRST + 4 * SETTING_COMMANDS * (trial / 4) + trial % 4;
+  endfunction
+
+  task automatic setting_trial(logic [15:0] address, int old_value, int new_value, int offset,
+                              output int followed);
+    int numbers[$];
+    int serials[$];
+    int ring_start;
+    flit_rec first_rec;
+    if (address == ADDR_DELAY_CYCLES)
+      delay_cycles = old_value;
+    else
+      reorder_cycles = old_value;
+    ring_write(address, old_value);
+
+    // Commands in the table
+    fetch_commands(5, SETTING_COMMANDS, numbers);
+    while (dn_stream.size() > 0)
+      dn_send(1);
+    wait_idle(INSERT_BOUND + 8);
+    remove_from_pool(numbers);
+
+    if (address == ADDR_DELAY_CYCLES) begin
+      delay_before = old_value;
+      delay_cycles = new_value;
+    end else begin
+      reorder_before = old_value;
+      reorder_cycles = new_value;
+    end
+
+    // Train while the write is in flight
+    fork
+      ring_write(address, new_value);
+      begin
+        while (ring_in_valid !== 1'b1)
+          @(tick);
+        ring_start = cycle;
+        wait_cycles(offset - 1);
+        foreach (numbers[i]) begin
+          serials.push_back(up_cq_write(numbers[i]));
+          up_pad_to(0);
+          up_send(1);
+          if (i == 0)
+            first_rec = up_queue[up_queue.size() - 1].rec;
+        end
+        up_send(1, 16);
+      end
+    join
+    wait_idle(20);
+    delay_before = -1;
+    reorder_before = -1;
+
+    if (first_rec.drive_cycle != ring_start + offset)
+      fail($sformatf("bench: a train left %0d cycles after the first ring byte, not %0d",
+                     first_rec.drive_cycle - ring_start, offset));
+
+    // A hold of REORDER_CYCLES 0 is inserted into the next flit, and one of 600 much later.
+    followed = 0;
+    foreach (serials[i])
+      if (cq_writes[serials[i]].held
+          && (address == ADDR_DELAY_CYCLES || cq_writes[serials[i]].inserted > 0))
+        followed++;
+    $display("setting write: %0d to %0d, train from cycle %0d of the write, %0d of %0d decided by %0d",
+             old_value, new_value, offset, followed, serials.size(), old_value);
+  endtask
+
+  task automatic setting_sweep(logic [15:0] address, int old_value, int new_value, string name);
+    int followed;
+    for (int trial = 0; trial < SETTING_TRIALS; trial++) begin
+      setting_trial(address, old_value, new_value, setting_offset(trial), followed);
+      if ((trial == 0 && followed != SETTING_COMMANDS)
+          || (trial == SETTING_TRIALS - 1 && followed != 0))
+        fail($sformatf("setting write: the trains do not bracket the cycle in which %s acts (trial %0d, %0d of %0d by the old value)",
+                       name, trial, followed, SETTING_COMMANDS));
+    end
+  endtask
+
+  task automatic test_setting_write();
+    logic [31:0] value;
+    int last_release = 0;
+    policy[5] = POLICY_DELAY;
+    delay_cycles = 700;
+    configure(1);
+
+    // DELAY_CYCLES from 700 to 5
+    setting_sweep(ADDR_DELAY_CYCLES, 700, 5, "DELAY_CYCLES");
+
+    // REORDER_CYCLES from 0 to 600
+    ring_write(ADDR_POLICY + 16'(4 * 5), POLICY_REORDER);
+    policy[5] = POLICY_REORDER;
+    setting_sweep(ADDR_REORDER_CYCLES, 0, 600, "REORDER_CYCLES");
+
+    // Free slots until long after the last release that either value gives
+    foreach (cq_writes[serial])
+      if (cq_writes[serial].held && cq_writes[serial].release_high > last_release)
+        last_release = cq_writes[serial].release_high;
+    while (cycle < last_release + 900) begin
+      if (up_queue.size() < 2)
+        up_send(1, 4);
+      @(tick);
+    end
+    wait_idle(ACK_SETTLE + 40);
+
+    check_delivery("setting write");
+    ring_read(ADDR_STATUS, value);
+    if (value[23:16] != 0)
+      fail($sformatf("setting write: STATUS shows %0d live entries after every release",
+                     value[23:16]));
+    ring_read(counter_address(HOLD_FULL), value);
+    if (value != 0)
+      fail($sformatf("setting write: HOLD_FULL counted %0d refusals", value));
+    show_counters("setting write:", '{MATCHED, HELD, REINSERTED, HOLD_FULL});
+    check_counters("setting write");
+  endtask
+
+  // An SQ fetch of two entries whose last completion comes in host flit B. B arrives bad and is
+  // followed by a good aligned flit C, then replayed after two idle cycles: alone, with C, and
+  // alone with C carrying the only completion of a second fetch. C is parsed when it arrives and
+  // the replayed copy of B fills the gap, so both fetch-tag entries must be freed and every SQ
+  // entry recorded. Later fetches with the same tag bits 6:0 must be recorded and their commands
+  // found in the table. In two last rounds stepped-over flits and the flits after them carry
+  // doorbells to the same queues, and a doorbell of a replayed flit must not overwrite a newer one.
+  task automatic test_fetch_tag_replay();
+    int numbers[$];
+    logic [31:0] value;
+    policy[9] = POLICY_CORRUPT;
+    status_value = 15'h0F0;
+    configure(1);
+
+    for (int round = 0; round < 3; round++) begin
+      int tag = 5 + round;
+      int aligned_tag = 'h15;
+      int later[$];
+      int bad_fsn;
+      int inserts = round == 2 ? 3 : 2;
+      logic [31:0] previous;
+      fetch_rec fetch;
+
+      // Fetch of two entries, one completion a flit
+      void'(up_fetch(9, 2, tag));
+      fetch = fetches_by_tag[tag];
+      if (round == 2)
+        void'(up_fetch(9, 1, aligned_tag));
+      up_pad_to(0);
+      up_send(1);
+      wait_idle(FETCH_BOUND + 8);
+      ring_read(counter_address(TABLE_INSERTS), previous);
+      dn_background(16);
+      dn_send(1);
+      dn_add(tlp_completion(14'(tag), 128, 16'h0100, sq_entries(fetch, 0, 1)), fetch.commands[0]);
+      dn_send(1);
+      dn_add(tlp_completion(14'(tag), 64, 16'h0100, sq_entries(fetch, 1, 1)), fetch.commands[1]);
+      bad_fsn = dn_next_fsn;
+      dn_send(1, 0, 2);
+      if (round == 2)
+        dn_fetch_completion(aligned_tag);
+      dn_send(1);
+
+      // B replayed alone (selective), then with C (go-back-N), then alone
+      dn_queue.push_back(item(dn_replay_copy(bad_fsn), 2));
+      if (round == 1)
+        dn_queue.push_back(item(dn_replay_copy((bad_fsn + 1) % 1024)));
+      wait_idle(INSERT_BOUND + 8);
+      ring_read(counter_address(TABLE_INSERTS), value);
+      if (value - previous != inserts)
+        fail($sformatf("fetch tag replay %0d: TABLE_INSERTS rose by %0d over %0d SQ entries, the second one of tag %0h in replayed host flit %0d",
+                       round, value - previous, inserts, tag, bad_fsn));
+
+      // Later fetches on the same tag indexes
+      ring_read(counter_address(FETCH_TAG_BUSY), previous);
+      later.push_back(up_fetch(9, 1, tag | 'h80));
+      if (round == 2)
+        later.push_back(up_fetch(9, 1, aligned_tag | 'h80));
+      up_pad_to(0);
+      up_send(1);
+      wait_idle(FETCH_BOUND + 8);
+      ring_read(counter_address(FETCH_TAG_BUSY), value);
+      if (value != previous)
+        fail($sformatf("fetch tag replay %0d: FETCH_TAG_BUSY rose by %0d at fetch tags %p, after the last completions on their indexes",
+                       round, value - previous, later));
+      foreach (later[i])
+        dn_fetch_completion(later[i]);
+      dn_send(1);
+      wait_idle(INSERT_BOUND + 8);
+
+      // Completions of every command on the corrupt queue
+      numbers = fetch.commands;
+      if (round == 2)
+        numbers = {numbers, fetches_by_tag[aligned_tag].commands};
+      foreach (later[i])
+        numbers = {numbers, fetches_by_tag[later[i]].commands};
+      remove_from_pool(numbers);
+      up_pad_to(0);
+      foreach (numbers[i])
+        void'(up_cq_write(numbers[i]));
+      up_send(1);
+      wait_idle(80);
+    end
+
+    // Doorbells of B against newer ones in C and in the flit after it, B replayed alone
+    begin
+      int bad_fsn;
+      dn_background(16);
+      dn_send(1);
+      dn_doorbell(20, 0, 'h111);
+      dn_doorbell(20, 1, 'h222);
+      dn_doorbell(21, 0, 'h333);
+      dn_doorbell(22, 0, 'h444);
+      bad_fsn = dn_next_fsn;
+      dn_send(1, 0, 2);
+      dn_doorbell(22, 0, 'h555);
+      dn_send(1);
+      dn_doorbell(20, 0, 'h666);
+      dn_send(1);
+      dn_queue.push_back(item(dn_replay_copy(bad_fsn), 2));
+      wait_idle(80);
+      ring_read(ADDR_QSTATE + 16'(8 * 20), value);
+      if (value !== 32'h0222_0666)
+        fail($sformatf("fetch tag replay doorbells: QSTATE_LO[20] reads %h, not the CQ head 222 of replayed host flit %0d and the newer SQ tail 666 of flit %0d",
+                       value, bad_fsn, (bad_fsn + 2) % 1024));
+      ring_read(ADDR_QSTATE + 16'(8 * 21), value);
+      if (value[15:0] !== 16'h0333)
+        fail($sformatf("fetch tag replay doorbells: QSTATE_LO[21] reads %h, not the SQ tail 333 of replayed host flit %0d",
+                       value, bad_fsn));
+      ring_read(ADDR_QSTATE + 16'(8 * 22), value);
+      if (value[15:0] !== 16'h0555)
+        fail($sformatf("fetch tag replay doorbells: QSTATE_LO[22] reads %h, not the newer SQ tail 555 of aligned host flit %0d",
+                       value, (bad_fsn + 1) % 1024));
+    end
+
+    // Doorbells of two stepped-over flits to one queue, replayed go-back-N with the aligned flit
+    begin
+      int bad_fsn;
+      dn_background(16);
+      dn_send(1);
+      dn_doorbell(23, 0, 'h777);
+      bad_fsn = dn_next_fsn;
+      dn_send(1, 0, 2);
+      dn_doorbell(23, 0, 'h888);
+      dn_queue.push_back(item(dn_take_flit(0, 1)));
+      dn_send(1);
+      for (int k = 0; k < 3; k++)
+        dn_queue.push_back(item(dn_replay_copy((bad_fsn + k) % 1024), k == 0 ? 2 : 0));
+      wait_idle(80);
+      ring_read(ADDR_QSTATE + 16'(8 * 23), value);
+      if (value[15:0] !== 16'h0888)
+        fail($sformatf("fetch tag replay doorbells: QSTATE_LO[23] reads %h, not the SQ tail 888 of replayed host flit %0d, which follows flit %0d with tail 777",
+                       value, (bad_fsn + 1) % 1024, bad_fsn));
+    end
+
+    ring_read(ADDR_STATUS, value);
+    if (!value[2])
+      fail("fetch tag replay: STATUS shows the downstream direction out of step");
+    show_counters("fetch tag replay:", '{FETCHES, FETCH_TAG_BUSY, TABLE_INSERTS, MATCHED, CORRUPTED,
+                                         DN_BAD, DN_OUT_OF_SEQ, DOORBELLS, QSTATE_DROPS});
+    check_counters("fetch tag replay");
+    check_live_entries("fetch tag replay");
+  endtask
+
+  // Gapless host flits in step, each with only SQ tail doorbells of queues of their own: three
+  // flits of eleven, five of eight and eight of six. With one queue-state write drained a cycle,
+  // at most 25 of the 32 wait, so none may be dropped and every tail must reach its word.
+  task automatic test_doorbell_burst();
+    int per_flit[3] = '{11, 8, 6};
+    int flit_count[3] = '{3, 5, 8};
+    logic [31:0] value;
+    configure(0);
+
+    for (int burst = 0; burst < 3; burst++) begin
+      int total = per_flit[burst] * flit_count[burst];
+      int wrong = 0;
+      logic [31:0] previous;
+      ring_read(counter_address(QSTATE_DROPS), previous);
+      for (int f = 0; f < flit_count[burst]; f++) begin
+        for (int d = 0; d < per_flit[burst]; d++)
+          dn_doorbell(f * per_flit[burst] + d, 0, 1000 * (burst + 1) + f * per_flit[burst] + d);
+        dn_send(1);
+      end
+      wait_idle(80);
+      ring_read(counter_address(QSTATE_DROPS), value);
+      if (value != previous)
+        fail($sformatf("doorbell burst of %0d flits of %0d: QSTATE_DROPS rose by %0d", flit_count[burst],
+                       per_flit[burst], value - previous));
+      for (int q = 0; q < total; q++) begin
+        ring_read(ADDR_QSTATE + 16'(8 * q), value);
+        if (value !== {16'h0, 16'(1000 * (burst + 1) + q)}) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("doorbell burst of %0d flits of %0d: QSTATE_LO[%0d] reads %h, its doorbell wrote tail %0d",
+                           flit_count[burst], per_flit[burst], q, value, 1000 * (burst + 1) + q));
+        end
+      end
+      $display("doorbell burst of %0d flits of %0d: %0d of %0d tails missing", flit_count[burst],
+               per_flit[burst], wrong, total);
+    end
+    check_counters("doorbell burst");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, so that a compiled simulation
   // builds every test as a separate function instead of one large one.
@@ -4302,7 +4985,8 @@ module tisza_ftj_tb;
     if (ftj_model_pkg::self_check(seed) != 0)
       fail("reference model self-check");
     start();
-    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross", "replay_slot"}))
+    if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross", "replay_slot",
+                            "replay_kept_copy", "cross_gap_two", "corrected_mwr", "setting_write", "fetch_tag_replay", "doorbell_burst"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish();
@@ -4466,6 +5150,54 @@ module tisza_ftj_tb;
     wait (test_started);
     if (test_name == "replay_slot") begin
       test_replay_slot();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "replay_kept_copy") begin
+      test_replay_kept_copy();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cross_gap_two") begin
+      test_cross_gap_two();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "corrected_mwr") begin
+      test_corrected_mwr();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "setting_write") begin
+      test_setting_write();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fetch_tag_replay") begin
+      test_fetch_tag_replay();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "doorbell_burst") begin
+      test_doorbell_burst();
       finish();
     end
   end

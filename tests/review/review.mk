@@ -6,12 +6,22 @@
 # review_aligned and review_cross hold the rules of the compared count of CQ
 # writes ahead of a crossing header, the early restart of an aligned flit by
 # its received DLP and the deadline of a crossing lookup. replay_slot replays
-# clean a flit whose held insertion lies in slot 4, 5 or 6. A run
+# clean a flit whose held insertion lies in slot 4, 5 or 6. setting_write
+# writes DELAY_CYCLES and REORDER_CYCLES while completions of a delay or
+# reorder queue are decided, one every four cycles. replay_kept_copy
+# replays go-back-N to a host that kept the good flit after a lost one,
+# cross_gap_two completes a crossing CQ write after gaps of 0 to 3 cycles, and
+# corrected_mwr follows a corrected flit that ends in a data MWr whose header
+# lies whole in it. fetch_tag_replay replays a host flit with the last
+# completion of an SQ fetch after a good aligned flit has passed it, and host
+# flits with doorbells that newer flits parsed before the replay overwrite.
+# doorbell_burst sends gapless host flits of 6 to 11 doorbells each. A run
 # passes only with exit status 0 and a bench output whose last line is BENCH
 # PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
 REVIEW_TESTS := review_desync review_dlp review_tail review_pack review_doubt review_count \
-  review_aligned review_cross replay_slot
+  review_aligned review_cross replay_slot setting_write replay_kept_copy cross_gap_two corrected_mwr \
+  fetch_tag_replay doorbell_burst
 REVIEW_SEED ?= 1
 REVIEW_MODELS := $(wildcard rtl/macros/*.sv) tests/models/clock_cells.sv
 REVIEW_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
