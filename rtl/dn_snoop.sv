@@ -21,11 +21,9 @@ module dn_snoop (
   output logic         ack_valid,
   output logic [9:0]   ack_fsn,
 
-  // QUEUE-STATE WRITES
-  output logic         qstate_write_valid,
-  output logic [5:0]   qstate_write_queue,
-  output logic [63:0]  qstate_write_data,
-  output logic [63:0]  qstate_write_mask,
+  // DOORBELLS
+  output logic [3:0]       doorbell_valid,
+  output logic [3:0][22:0] doorbell,   // queue, CQ head, SQ tail or CQ head value
 
   // FETCH-TAG TABLE
   output logic         tag_read_valid,
@@ -43,7 +41,6 @@ module dn_snoop (
   output logic         count_dn_bad,
   output logic         count_dn_out_of_seq,
   output logic [2:0]   count_doorbells,
-  output logic [2:0]   count_qstate_drops,
   output logic [2:0]   count_insert_drops
 );
 
@@ -129,6 +126,13 @@ module dn_snoop (
   logic [10:0] commit_carry;
   logic        parse_ok_q;
 
+  // Flits stepped over by an aligned flit while in step
+  logic        gap_valid;
+  logic [9:0]  gap_next;       // first of them not yet parsed
+  logic [9:0]  gap_end;        // the aligned flit
+  logic [10:0] gap_carry;
+  logic        gap_open;
+
   logic        last_beat;
   logic [9:0]  rx_fsn;
   logic [9:0]  distance;
@@ -136,6 +140,7 @@ module dn_snoop (
   logic        older;
   logic        in_order;
   logic        resync;
+  logic        fill;
   logic        accept;
   logic [10:0] carry_in;
   logic [15:0] start;
@@ -149,11 +154,22 @@ module dn_snoop (
   assign older = distance[9];
   assign in_order = in_step && (distance == 10'd0);
   assign resync = rx_dlp[DLP_ALIGNED] && (!in_step || newer);
-  assign accept = rx_dlp[DLP_PAYLOAD] && (in_order || resync);
+  assign accept = rx_dlp[DLP_PAYLOAD] && (in_order || resync || fill);
+
+  // The first flit that an aligned flit stepped over failed at the device
+  // too, so its replay comes in either replay mode. Each stepped-over flit is
+  // parsed in turn from where the flit before it ended.
+  assign fill = gap_valid && older && (rx_fsn == gap_next);
 
   always_comb begin
     if (rx_sof) begin
-      carry_in = resync ? 11'd0 : commit_carry;
+      if (resync) begin
+        carry_in = 11'd0;
+      end else if (fill) begin
+        carry_in = gap_carry;
+      end else begin
+        carry_in = commit_carry;
+      end
     end else begin
       carry_in = run_carry;
     end
@@ -176,6 +192,7 @@ module dn_snoop (
   logic [15:0]  s2_exit;
   logic [10:0]  s2_carry_in;
   logic         s2_resync;
+  logic         s2_fill;
   logic         s2_complete;
   logic         s2_clean;
   logic         s2_payload;
@@ -193,6 +210,7 @@ module dn_snoop (
     s2_carry_in <= carry_in;
     if (rx_sof) begin
       s2_resync <= resync;
+      s2_fill <= fill;
       s2_complete <= rx_complete;
       s2_clean <= rx_clean;
       s2_payload <= rx_dlp[DLP_PAYLOAD];
@@ -215,10 +233,18 @@ module dn_snoop (
       s2_sof <= rx_valid && rx_sof;
       if (rx_valid) begin
         run_carry <= carry_out;
-        if (last_beat && !rx_sof && parse_ok_q) begin
+        if (last_beat && !rx_sof && parse_ok_q && !s2_fill) begin
           commit_carry <= carry_out;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gap_open) begin
+      gap_carry <= commit_carry;
+    end else if (rx_valid && last_beat && !rx_sof && parse_ok_q && s2_fill) begin
+      gap_carry <= carry_out;
     end
   end
 
@@ -242,22 +268,42 @@ module dn_snoop (
   end
 
   // Sequence state and acknowledgement
+  // Only the latest run of stepped-over flits is kept, so a second aligned
+  // flit that steps over more while one is open gives up the first run. A
+  // run is also given up once the expected number is 512 past it, one flit
+  // before its numbers would read as newer.
+  assign gap_open = s2_sof && s2_good && s2_payload && s2_accept && s2_resync && in_step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       expected <= 10'd0;
       in_step <= 1'b0;
+      gap_valid <= 1'b0;
       count_dn_out_of_seq <= 1'b0;
       ack_valid <= 1'b0;
     end else begin
       count_dn_out_of_seq <= 1'b0;
       ack_valid <= s2_sof && s2_good && s2_ack;
       if (s2_sof && s2_good && s2_payload) begin
-        if (s2_accept) begin
+        if (s2_fill && s2_accept) begin
+          gap_next <= s2_fsn + 10'd1;
+          if (s2_fsn + 10'd1 == gap_end) begin
+            gap_valid <= 1'b0;
+          end
+        end else if (s2_accept) begin
           expected <= s2_fsn + 10'd1;
           in_step <= 1'b1;
+          if (s2_fsn - gap_next == 10'd511) begin
+            gap_valid <= 1'b0;
+          end
         end else if (!s2_replay) begin
           count_dn_out_of_seq <= 1'b1;
         end
+      end
+      if (gap_open) begin
+        gap_valid <= 1'b1;
+        gap_next <= expected;
+        gap_end <= s2_fsn;
       end
     end
   end
@@ -271,6 +317,7 @@ module dn_snoop (
   // TLP in progress at the start of the beat
   exit_t       run_exit;
   exit_t       commit_exit;
+  exit_t       gap_exit;
   exit_t       cont;
   logic [4:0]  area;
   logic [31:0] word [21];
@@ -286,7 +333,7 @@ module dn_snoop (
       word[p] = 32'd0;
     end
     if (s2_sof) begin
-      cont = commit_exit;
+      cont = s2_fill ? gap_exit : commit_exit;
       if (s2_resync) begin
         cont.valid = 1'b0;
       end
@@ -441,9 +488,17 @@ module dn_snoop (
       commit_exit.valid <= 1'b0;
     end else if (s2_valid) begin
       run_exit <= exit_next;
-      if (s2_last && !s2_sof && parse_ok_q) begin
+      if (s2_last && !s2_sof && parse_ok_q && !s2_fill) begin
         commit_exit <= exit_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gap_open) begin
+      gap_exit <= commit_exit;
+    end else if (s2_valid && s2_last && !s2_sof && parse_ok_q && s2_fill) begin
+      gap_exit <= exit_next;
     end
   end
 
@@ -457,6 +512,7 @@ module dn_snoop (
   logic [3:0][30:0] entry_data;
   logic [3:0]       bell_push;
   logic [3:0][22:0] bell_data;
+  logic             bell_fill;
   logic [2:0]       bell_seen;
 
   always_comb begin
@@ -485,6 +541,7 @@ module dn_snoop (
   always_ff @(posedge clk) begin
     entry_data <= entry_found_data;
     bell_data <= bell_found_data;
+    bell_fill <= s2_fill;
   end
 
   // ---------------------------------------------------------------------------
@@ -548,44 +605,40 @@ module dn_snoop (
   // DOORBELLS TO THE QUEUE STATE
   // ---------------------------------------------------------------------------
 
-  logic        bell_valid;
-  logic [22:0] bell;
-  logic [2:0]  bell_lost;
-
-  ftj_write_queue #(
-    .WIDTH      (23),
-    .BANKS      (4),
-    .BANK_DEPTH (4),
-    .SOURCES    (4)
-  ) u_bell_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (bell_push),
-    .push_data  (bell_data),
-    .pop_ready  (1'b1),
-    .pop_valid  (bell_valid),
-    .pop_data   (bell),
-    .drops      (bell_lost)
-  );
+  // A fill flit is older than the flits parsed since its gap opened, so its
+  // doorbell is dropped where one of those already wrote the same queue and
+  // kind. One flag per queue and kind (index {queue, head}) records that.
+  logic [127:0] bell_newer;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      qstate_write_valid <= 1'b0;
-      count_qstate_drops <= 3'd0;
-    end else begin
-      qstate_write_valid <= bell_valid;
-      count_qstate_drops <= bell_lost;
+    if (rst || gap_open) begin
+      bell_newer <= '0;
+    end else if (gap_valid && !bell_fill) begin
+      for (int i = 0; i < 4; i++) begin
+        if (bell_push[i]) begin
+          bell_newer[bell_data[i][22:16]] <= 1'b1;
+        end
+      end
     end
   end
 
-  // SQ tail in bits 15:0, CQ head in 31:16
+  // The flag is read in its own cycle, off the placement of the write queue
+  // behind it.
   always_ff @(posedge clk) begin
-    qstate_write_queue <= bell[22:17];
-    qstate_write_data <= bell[16] ? {32'd0, bell[15:0], 16'd0} : {48'd0, bell[15:0]};
-    qstate_write_mask <= bell[16] ? 64'h0000_0000_FFFF_0000 : 64'h0000_0000_0000_FFFF;
+    if (rst) begin
+      doorbell_valid <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        doorbell_valid[i] <= bell_push[i] && !(bell_fill && bell_newer[bell_data[i][22:16]]);
+      end
+    end
   end
 
-  assign busy = rx_busy || s2_valid || (|entry_push) || (|bell_push) || entry_valid || read_pending
-             || insert_valid || bell_valid || qstate_write_valid;
+  always_ff @(posedge clk) begin
+    doorbell <= bell_data;
+  end
+
+  assign busy = rx_busy || s2_valid || (|entry_push) || (|bell_push) || (|doorbell_valid)
+             || entry_valid || read_pending || insert_valid;
 
 endmodule

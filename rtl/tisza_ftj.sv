@@ -197,10 +197,8 @@ module tisza_ftj #(
   logic [31:0] insert_time;
   logic        ack_valid;
   logic [9:0]  ack_fsn;
-  logic        qstate_write_valid;
-  logic [5:0]  qstate_write_queue;
-  logic [63:0] qstate_write_data;
-  logic [63:0] qstate_write_mask;
+  logic [3:0]       doorbell_valid;
+  logic [3:0][22:0] doorbell;
   logic        tag_read_valid;
   logic [6:0]  tag_read_index;
   logic [63:0] tag_read_data;
@@ -213,7 +211,6 @@ module tisza_ftj #(
   logic        snoop_count_dn_bad;
   logic        snoop_count_dn_out_of_seq;
   logic [2:0]  snoop_count_doorbells;
-  logic [2:0]  snoop_count_qstate_drops;
   logic [2:0]  snoop_count_insert_drops;
 
   dn_snoop u_dn_snoop (
@@ -229,10 +226,8 @@ module tisza_ftj #(
     .insert_time         (insert_time),
     .ack_valid           (ack_valid),
     .ack_fsn             (ack_fsn),
-    .qstate_write_valid  (qstate_write_valid),
-    .qstate_write_queue  (qstate_write_queue),
-    .qstate_write_data   (qstate_write_data),
-    .qstate_write_mask   (qstate_write_mask),
+    .doorbell_valid      (doorbell_valid),
+    .doorbell            (doorbell),
     .tag_read_valid      (tag_read_valid),
     .tag_read_index      (tag_read_index),
     .tag_read_data       (tag_read_data),
@@ -246,7 +241,6 @@ module tisza_ftj #(
     .count_dn_bad        (snoop_count_dn_bad),
     .count_dn_out_of_seq (snoop_count_dn_out_of_seq),
     .count_doorbells     (snoop_count_doorbells),
-    .count_qstate_drops  (snoop_count_qstate_drops),
     .count_insert_drops  (snoop_count_insert_drops)
   );
 
@@ -472,7 +466,7 @@ module tisza_ftj #(
   logic         jam_count_straddled;
   logic         jam_count_replays_repeated;
   logic         jam_count_poisoned;
-  logic [1:0]   jam_count_qstate_drops;
+  logic [2:0]   jam_count_qstate_drops;
 
   up_jam #(
     .HOLD_DEPTH (HOLD_DEPTH)
@@ -500,10 +494,8 @@ module tisza_ftj #(
     .result_tag             (result_tag),
     .ack_valid              (ack_valid),
     .ack_fsn                (ack_fsn),
-    .qstate_write_valid     (qstate_write_valid),
-    .qstate_write_queue     (qstate_write_queue),
-    .qstate_write_data      (qstate_write_data),
-    .qstate_write_mask      (qstate_write_mask),
+    .doorbell_valid         (doorbell_valid),
+    .doorbell               (doorbell),
     .jam_enable             (jam_enable),
     .policy                 (policy),
     .delay_cycles           (delay_cycles),
@@ -583,7 +575,7 @@ module tisza_ftj #(
     count_inc[CNT_FETCH_TAG_BUSY] = {2'b0, parse_count_fetch_tag_busy};
     count_inc[CNT_INSERT_DROPS] = snoop_count_insert_drops + {2'b0, track_count_insert_drops};
     count_inc[CNT_FETCH_DROPS] = parse_count_fetch_drops;
-    count_inc[CNT_QSTATE_DROPS] = snoop_count_qstate_drops + {1'b0, jam_count_qstate_drops};
+    count_inc[CNT_QSTATE_DROPS] = jam_count_qstate_drops;
     count_inc[CNT_UP_OUT_OF_SEQ] = {2'b0, parse_count_up_out_of_seq};
     count_inc[CNT_DN_OUT_OF_SEQ] = {2'b0, snoop_count_dn_out_of_seq};
     count_inc[CNT_DOORBELLS] = snoop_count_doorbells;

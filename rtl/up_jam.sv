@@ -33,10 +33,8 @@ module up_jam #(
   // FROM THE SNOOP
   input  logic         ack_valid,
   input  logic [9:0]   ack_fsn,
-  input  logic         qstate_write_valid,
-  input  logic [5:0]   qstate_write_queue,
-  input  logic [63:0]  qstate_write_data,
-  input  logic [63:0]  qstate_write_mask,
+  input  logic [3:0]       doorbell_valid,
+  input  logic [3:0][22:0] doorbell,   // queue, CQ head, SQ tail or CQ head value
 
   // CONFIGURATION
   input  logic         jam_enable,
@@ -72,7 +70,7 @@ module up_jam #(
   output logic         count_straddled,
   output logic         count_replays_repeated,
   output logic         count_poisoned,
-  output logic [1:0]   count_qstate_drops
+  output logic [2:0]   count_qstate_drops
 );
 
   import ftj_pkg::*;
@@ -738,16 +736,24 @@ module up_jam #(
   // The settings are registered first so that each threshold is one
   // addition. The thresholds are formed from now a cycle early, which holds
   // because now steps by one every cycle.
+  // A hold takes its release time and reorder_now from the same copy of each
+  // setting as the thresholds. A newer copy would let a hold in the cycle of
+  // a setting write take a release time that has passed, and it would never
+  // fall due.
   logic [31:0] delay_less_one;
+  logic [31:0] delay_setting;
+  logic [31:0] delay_value;         // DELAY_CYCLES of delay_threshold
   logic [16:0] reorder_more_one;
   logic [31:0] overdue_setting;
 
   always_ff @(posedge clk) begin
     delay_less_one <= delay_cycles - 32'd1;
+    delay_setting <= delay_cycles;
+    delay_value <= delay_setting;
     reorder_more_one <= {1'b0, reorder_cycles} + 17'd1;
     delay_threshold <= now - delay_less_one;
     reorder_release <= now + {15'd0, reorder_more_one};
-    reorder_now <= reorder_cycles == 16'd0;
+    reorder_now <= reorder_more_one == 17'd1;
     overdue_setting <= overdue_cycles;
     overdue_threshold <= now - overdue_setting;
   end
@@ -780,7 +786,7 @@ module up_jam #(
   assign result_policy = policy[2*result_queue +: 2];
   assign time_left = delay_threshold - result_time;
   assign delay_come = !time_left[31];
-  assign delay_release = result_time + delay_cycles;
+  assign delay_release = result_time + delay_value;
 
   logic                  free_any;
   logic [5:0]            free_entry;
@@ -1203,26 +1209,31 @@ module up_jam #(
   // policy marks a doorbell, and one more bit tells its head from its tail.
   // The head of the queue is registered before the memory.
 
-  logic [1:0]       qstate_push;
-  logic [1:0][24:0] qstate_entry;
+  logic [4:0]       qstate_push;
+  logic [4:0][24:0] qstate_entry;
   logic             qstate_head_valid;
   logic [24:0]      qstate_head;
   logic             qstate_jam;
-  logic [1:0]       qstate_lost;
+  logic [2:0]       qstate_lost;
   logic             qstate_pop;
 
-  assign qstate_push = {do_hold || do_corrupt, qstate_write_valid};
-  assign qstate_entry[0] = (|qstate_write_mask[15:0])
-                         ? {qstate_write_queue, 1'b0, POLICY_PASS, qstate_write_data[15:0]}
-                         : {qstate_write_queue, 1'b1, POLICY_PASS, qstate_write_data[31:16]};
-  assign qstate_entry[1] = {result_queue, 1'b0, result_policy, result_key[15:0]};
+  // Four doorbells of a snoop beat and one jam record can come in a cycle,
+  // so the queue has a bank for each of them and loses a write only when full.
+  // The jam record is the last source, to keep the decision off the placement.
+  assign qstate_push = {do_hold || do_corrupt, doorbell_valid};
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      qstate_entry[i] = {doorbell[i][22:16], POLICY_PASS, doorbell[i][15:0]};
+    end
+    qstate_entry[4] = {result_queue, 1'b0, result_policy, result_key[15:0]};
+  end
   assign qstate_jam = qstate_head[17:16] != POLICY_PASS;
 
   ftj_write_queue #(
     .WIDTH      (25),
-    .BANKS      (2),
-    .BANK_DEPTH (16),
-    .SOURCES    (2)
+    .BANKS      (8),
+    .BANK_DEPTH (4),
+    .SOURCES    (5)
   ) u_qstate_queue (
     .clk        (clk),
     .rst        (rst),

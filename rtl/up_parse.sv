@@ -87,8 +87,8 @@ module up_parse (
 
   localparam int PENDING = 5;
 
-  // Header of the last TLP of a beat, kept until the next parsed beat
-  // completes its first eight DW (or four for a read).
+  // Header of a read or a possible CQ write that ends a beat, kept until the
+  // next parsed beat completes its first eight DW (or four for a read).
   typedef struct packed {
     logic         valid;
     logic [2:0]   count;        // DW already seen
@@ -115,6 +115,19 @@ module up_parse (
   logic [1:0]  flit_counter;
   logic [9:0]  early_expected;          // as it is once the flit in the main parse is done
   logic        early_in_step;
+  logic        kept_valid;              // some FSN passed good out of sequence, not yet parsed past
+  logic [9:0]  kept_oldest;
+  logic [9:0]  kept_newest;
+
+  // The host may have kept a good flit that passed out of sequence, so a
+  // later copy of that FSN is never changed.
+  function automatic logic in_kept(logic [9:0] fsn, logic valid, logic [9:0] oldest, logic [9:0] newest);
+    logic [9:0] above;
+    logic [9:0] below;
+    above = fsn - oldest;
+    below = newest - fsn;
+    return valid && !above[9] && !below[9];
+  endfunction
 
   // FLIT STATE, SET AT BEAT 0
   logic [1:0]  cur_id;                  // flit at the first main stage
@@ -141,6 +154,7 @@ module up_parse (
   open_t       early_run_open;
   open_t       early_commit_open;
   logic        early_beat3_changeable_q;
+  logic        early_beat3_late_q;      // that beat came from buffer stage 4
   logic        early_fresh;             // early state committed, main state not yet
   logic [1:0]  early_span;              // cycles left before the main state is committed
   logic        early_parsed;            // last flit in the main parse is parsed
@@ -185,6 +199,7 @@ module up_parse (
   logic [9:0]  early_fsn;
   logic [9:0]  early_distance;
   logic        early_in_order;
+  logic        early_expected_kept;
   logic        early_resync;
   logic        early_accept;
   logic        early_changeable_now;
@@ -200,9 +215,10 @@ module up_parse (
   assign early_fsn = {early_dlp[17:16], early_dlp[15:8]};
   assign early_distance = early_fsn - early_expected;
   assign early_in_order = early_in_step && (early_distance == 10'd0);
-  assign early_resync = early_dlp[DLP_ALIGNED] && (!early_in_step || ((early_distance != 10'd0) && !early_distance[9]));
+  assign early_expected_kept = in_kept(early_expected, kept_valid, kept_oldest, kept_newest);
+  assign early_resync = early_dlp[DLP_ALIGNED] && (!early_in_step || ((early_distance != 10'd0) && !early_distance[9] && early_expected_kept));
   assign early_accept = early_dlp[DLP_PAYLOAD] && (early_in_order || early_resync);
-  assign early_changeable_now = early_complete && early_accept;
+  assign early_changeable_now = early_complete && early_accept && !in_kept(early_fsn, kept_valid, kept_oldest, kept_newest);
   assign early_changeable = early_sof ? early_changeable_now : early_changeable_q;
   assign early_id = early_sof ? early_counter : early_id_q;
 
@@ -244,6 +260,7 @@ module up_parse (
   // Per DW decode
   logic [31:0] early_dw [16];
   logic [15:0] early_is_nop;
+  logic [15:0] early_cq_possible;
   logic [15:0] early_opens;
   logic [8:0]  early_cq_here;
   logic [21:0] early_key_here [9];
@@ -254,7 +271,14 @@ module up_parse (
     end
     for (int p = 0; p < 16; p++) begin
       early_is_nop[p] = early_dw[p][7:0] == TYPE_NOP;
-      early_opens[p] = ((early_dw[p][7:0] == TYPE_MWR) && (5'(p + 8) > early_area))
+      early_cq_possible[p] = (early_dw[p][7:0] == TYPE_MWR) && (early_dw[p][17:8] == 10'd4);
+    end
+    for (int p = 0; p < 9; p++) begin
+      early_cq_possible[p] = early_cq_possible[p]
+                          && ((5'(p + 4) > early_area) || ({early_dw[p+3], early_dw[p+2][31:22]} == cq_base));
+    end
+    for (int p = 0; p < 16; p++) begin
+      early_opens[p] = (early_cq_possible[p] && (5'(p + 8) > early_area))
                     || ((early_dw[p][7:0] == TYPE_MRD) && (5'(p + 4) > early_area));
     end
     for (int p = 0; p < 9; p++) begin
@@ -299,10 +323,18 @@ module up_parse (
   logic        early_c2_lookup;
   logic [2:0]  early_count_next;
 
+  // Directly after the flit ahead at the port
+  // A return from buffer stage 4 to stage 2 takes two cycles out of the gap
+  // and comes only after a gap of two or more, so such a flit never follows
+  // directly, even when it meets the flit ahead here.
+  logic        early_follows;
+
+  assign early_follows = early_beat3_changeable_q && (early_late || !early_beat3_late_q);
+
   assign early_c0_same = !early_sof;
   assign early_c0_lookup = early_c0_cq && early_open_in.changeable && (early_open_in.cq_before < 3'd4)
                         && !flit_refused[early_open_in.flit]
-                        && (early_c0_same || (early_fresh && early_changeable_now && early_in_order && early_beat3_changeable_q));
+                        && (early_c0_same || (early_fresh && early_changeable_now && early_in_order && early_follows));
   assign early_first_index = (early_sof ? 3'd0 : early_count_q) + {2'b0, early_c0_cq && early_c0_same};
 
   always_comb begin
@@ -516,9 +548,11 @@ module up_parse (
       early_run_open.valid <= 1'b0;
       early_commit_open.valid <= 1'b0;
       early_beat3_changeable_q <= 1'b0;
+      early_beat3_late_q <= 1'b0;
       early_span <= 2'd0;
     end else begin
       early_beat3_changeable_q <= early_valid && early_last && early_changeable;
+      early_beat3_late_q <= early_late;
       if (early_commit) begin
         early_span <= early_late ? 2'd1 : 2'd3;
       end else if (early_span != 2'd0) begin
@@ -627,6 +661,10 @@ module up_parse (
   logic        newer;
   logic        older;
   logic        in_order;
+  logic        expected_kept;
+  logic [9:0]  kept_above;
+  logic [9:0]  kept_below;
+  logic        kept;
   logic        resync;
   logic        accept;
   logic        changeable_now;
@@ -638,15 +676,23 @@ module up_parse (
   assign last_beat = rx_index == 2'd3;
   assign area = last_beat ? 5'd11 : 5'd16;
 
+  // Kept span
+  // A newer aligned flit skips the expected FSN only when no replay of it
+  // may come, because its good copy has already passed.
+  assign expected_kept = in_kept(expected, kept_valid, kept_oldest, kept_newest);
+  assign kept_above = rx_fsn - kept_oldest;
+  assign kept_below = kept_newest - rx_fsn;
+  assign kept = kept_valid && !kept_above[9] && !kept_below[9];
+
   // Sequence check
   assign rx_fsn = {rx_dlp[17:16], rx_dlp[15:8]};
   assign distance = rx_fsn - expected;
   assign newer = (distance != 10'd0) && !distance[9];
   assign older = distance[9];
   assign in_order = in_step && (distance == 10'd0);
-  assign resync = rx_dlp[DLP_ALIGNED] && (!in_step || newer);
+  assign resync = rx_dlp[DLP_ALIGNED] && (!in_step || (newer && expected_kept));
   assign accept = rx_dlp[DLP_PAYLOAD] && (in_order || resync);
-  assign changeable_now = rx_complete && rx_clean && accept;
+  assign changeable_now = rx_complete && rx_clean && accept && !kept;
   assign cur_changeable = rx_sof ? changeable_now : cur_changeable_q;
   assign cur_id = rx_sof ? flit_counter : cur_id_q;
 
@@ -704,7 +750,14 @@ module up_parse (
   );
 
   // Per DW decode, as if a TLP started there
+  // An MWr is left open only while it may be a CQ write whose key is still
+  // to come, and an MRd while its header crosses, so a correction ahead of
+  // any other TLP leaves the two boundary states equal. A possible CQ write
+  // has length 4, and its address is in the CQ window when its whole header
+  // lies in beat 3. In beats 0 to 2 the length alone is tested, because the
+  // next beat of the flit tests the header in full.
   logic [31:0] dw [16];
+  logic [15:0] cq_possible;
   logic [15:0] opens;
   logic [8:0]  cq_here;
 
@@ -713,7 +766,13 @@ module up_parse (
       dw[p] = rx_fix[32*p +: 32];
     end
     for (int p = 0; p < 16; p++) begin
-      opens[p] = ((dw[p][7:0] == TYPE_MWR) && (5'(p + 8) > area))
+      cq_possible[p] = (dw[p][7:0] == TYPE_MWR) && (dw[p][17:8] == 10'd4);
+    end
+    for (int p = 0; p < 9; p++) begin
+      cq_possible[p] = cq_possible[p] && ((5'(p + 4) > area) || ({dw[p+3], dw[p+2][31:22]} == cq_base));
+    end
+    for (int p = 0; p < 16; p++) begin
+      opens[p] = (cq_possible[p] && (5'(p + 8) > area))
               || ((dw[p][7:0] == TYPE_MRD) && (5'(p + 4) > area));
     end
     for (int p = 0; p < 9; p++) begin
@@ -875,8 +934,10 @@ module up_parse (
   // states may part after it, and the sequence state after it are therefore
   // registered here, from the receive unit's verdict of this cycle.
   logic parse_now;
+  logic passed_out_of_sequence;
 
   assign parse_now = rx_complete && accept && rx_check_good;
+  assign passed_out_of_sequence = rx_complete && rx_check_good && rx_dlp[DLP_PAYLOAD] && !accept && !(in_step && older);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -884,12 +945,29 @@ module up_parse (
       early_suspect <= 1'b0;
       early_expected <= 10'd0;
       early_in_step <= 1'b0;
+      kept_valid <= 1'b0;
     end else if (beat_in && rx_sof) begin
       early_parsed <= parse_now;
       early_suspect <= parse_now && (!rx_clean || !trusted);
       if (parse_now) begin
         early_expected <= rx_fsn + 10'd1;
         early_in_step <= 1'b1;
+      end
+      if (passed_out_of_sequence) begin
+        kept_valid <= 1'b1;
+      end else if (parse_now && (kept_below[9] || (kept_below == 10'd0))) begin
+        kept_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_in && rx_sof && passed_out_of_sequence) begin
+      if (!kept_valid || kept_above[9]) begin
+        kept_oldest <= rx_fsn;
+      end
+      if (!kept_valid || kept_below[9]) begin
+        kept_newest <= rx_fsn;
       end
     end
   end
@@ -1073,8 +1151,8 @@ module up_parse (
   assign tap_distance = tap_fsn - expected;
   assign tap_accept = tap_dlp[DLP_PAYLOAD]
                    && ((in_step && (tap_distance == 10'd0))
-                       || (tap_dlp[DLP_ALIGNED] && (!in_step || ((tap_distance != 10'd0) && !tap_distance[9]))));
-  assign tap_changeable = tap_complete && tap_clean && tap_accept;
+                       || (tap_dlp[DLP_ALIGNED] && (!in_step || ((tap_distance != 10'd0) && !tap_distance[9] && expected_kept))));
+  assign tap_changeable = tap_complete && tap_clean && tap_accept && !in_kept(tap_fsn, kept_valid, kept_oldest, kept_newest);
 
   always_ff @(posedge clk) begin
     if (rst) begin
