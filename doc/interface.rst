@@ -349,7 +349,9 @@ Requests that meet
    * - register write and a decision or TLP that uses the register
      - the write acts in one core cycle between the last byte of its request
        and the first byte of its response. A decision or TLP in that cycle
-       sees the old or the new value
+       sees the old or the new value, and a hold takes its release time from
+       the same value of ``POLICY[q]``, ``DELAY_CYCLES`` or
+       ``REORDER_CYCLES`` as its decision
    * - ring request and core reset
      - an error response
    * - ``rate_sel`` change during a flit

@@ -248,17 +248,37 @@ in step. Both are cleared by a core reset.
   expected number advances.
 - A good payload flit with ``ALIGNED`` set puts the direction in step at that
   flit when the direction is out of step or the FSN is newer than expected:
-  it is parsed and the expected number becomes FSN + 1.
+  it is parsed and the expected number becomes FSN + 1. Upstream, a newer
+  one does so only when the expected FSN lies in the kept span (see Changes).
+  Otherwise the expected flit has never passed good, so its replay will come
+  and must not be skipped.
+- Downstream, an aligned flit that puts the snoop in step while it is
+  already in step steps over the flits from the expected number up to
+  itself. The snoop keeps these as the stepped-over run. The first good copy
+  of the oldest flit of the run not yet parsed is a fill flit. It is parsed
+  from the TLP boundary where the flit before it ended, the expected number
+  stays as it is, and the run ends once its last flit is parsed. The snoop
+  keeps one run, so a new one replaces an open one, and it gives a run up
+  once the expected number is 512 past its oldest flit not yet parsed.
 - While out of step, every other good payload flit passes unparsed and is
   counted as out of sequence. While in step, one newer than expected is
-  counted likewise, and an older one is a replay.
+  counted likewise, and an older one is a replay. Downstream, a fill flit is
+  neither.
 - A bad flit, an incomplete flit and a flit without payload are never parsed
   and change nothing but the counters. The acknowledgement of every good
   downstream flit is taken, whatever its sequence number.
 
 Parsing carries the TLP boundary from one parsed flit to the next, so a TLP
 that a bad flit interrupts is resumed only by the replay of that flit or by
-an aligned flit.
+an aligned flit. Downstream, the fill flits carry a boundary of their own
+from the start of the stepped-over run.
+
+The first flit of a stepped-over run failed at the device too, so its replay
+comes in either replay mode. Under go-back-N the whole run is replayed, and
+the copies of the aligned flit and later ones are replays. Under selective
+replay a flit of the run that passed good as out of sequence is never sent
+again, so the run stays open at it and the flits after it in the run are
+not parsed.
 
 Upstream
 --------
@@ -340,15 +360,14 @@ of the state itself, since beat 0 of a gapless flit reaches the early parse
 in cycle 7 of the flit before.
 
 The early parse restarts an aligned flit by its received DLP, the only one
-that it has when beat 0 arrives. When the received ``ALIGNED`` flag is set
-and the received FSN is newer than its copy of the expected number, or the
-direction is out of step, it starts the flit with no carry and no open
-header. The main parse restarts by the corrected DLP, and only its decision
-sets the sequence state and the committed boundary. The two decisions differ
-only for a corrected flit, which is not changeable, so every early lookup of
-it is dropped. The flit after it is then judged by the framing check below,
-and it is started from another state when the two restarts left different
-boundary states.
+that it has when beat 0 arrives. When the received DLP puts the direction in
+step by the rules above, judged against its copy of the expected number, it
+starts the flit with no carry and no open header. The main parse restarts by
+the corrected DLP, and only its decision sets the sequence state and the
+committed boundary. The two decisions differ only for a corrected flit,
+which is not changeable, so every early lookup of it is dropped. The flit
+after it is then judged by the framing check below, and it is started from
+another state when the two restarts left different boundary states.
 
 The compared state is the carry and, for an MRd header or a possible CQ
 write that crosses the flit end, its start DW, its DW in the flit and the
@@ -436,8 +455,14 @@ Changes
 ~~~~~~~
 
 A flit may be newly changed only when it is complete, clean, a payload flit,
-and its FSN is the expected one (or puts the direction in step). Such a flit
-is called changeable. The first four CQ writes that start in a changeable
+its FSN is the expected one (or puts the direction in step), and its FSN lies
+outside the kept span. Such a flit is called changeable. A host may keep a
+good flit that arrives after a lost one and drop later copies of it, so only
+a copy that the host is sure to take is changed. The kept span runs from the
+oldest to the newest FSN of the good payload flits passed out of sequence,
+and it is emptied once a parsed flit is not older than its newest FSN. It may
+cover an FSN that never passed good, whose in-order copy then passes
+unchanged too. The first four CQ writes that start in a changeable
 flit, in DW order, are looked up. CQ writes beyond four, and every CQ write
 in a flit that is not changeable, pass unjammed and are counted.
 
@@ -633,15 +658,26 @@ Downstream
 ``dn_pipe`` registers each beat three times (west, middle, east), so the
 latency is 3 cycles and ``dtx`` carries exactly the ``hrx`` beats. The snoop
 taps the first stage and changes nothing. Its own receive unit gives the
-verdicts above, and it then follows the sequence rules. From good,
-in-sequence flits it takes doorbells (queue-state writes), SQ entries of
+verdicts above, and it then follows the sequence rules. From the flits that
+it parses it takes doorbells (queue-state writes), SQ entries of
 completions whose tag hits the fetch-tag table (command inserts with the
 fetch time), and from every good flit the acknowledgement for the jam engine.
 With beat 0 of a flit in the ``hrx`` input register in cycle 0, the fetch
 time of an SQ entry in beat b is the core cycle counter of cycle 11 + b. The
 snoop takes every SQ-entry position of a CplD, whether its tag hits or not,
 one a cycle in DW order, so an entry is a cycle later for each position
-queued ahead of it.
+queued ahead of it. An SQ entry of a fill flit thus gets a later time than
+those of the newer flits parsed before it. A fetch whose last completion was
+parsed before a fill flit with earlier completions of it has lost its
+fetch-tag entry by then, so the SQ entries of that fill flit are not
+inserted.
+
+A fill flit is older than the flits other than fills that were parsed since
+its run was opened, the aligned flit that opened it included. Its doorbell
+is dropped when one of those has taken a doorbell of the same queue and kind
+(SQ tail or CQ head). Such a doorbell counts in ``DOORBELLS`` but not in
+``QSTATE_DROPS``. Every other doorbell is written in the order in which it
+is taken.
 
 A command is in the table, ready for lookup, at most 32 cycles after beat 0
 of the flit that carries its SQ entry was sampled from ``hrx``. A fetch is in
