@@ -192,7 +192,7 @@ sdf_sim = mkdir -p $(3) && \
   { cat $(NETLIST_SDF_CELL_DIR)/models.f; printf '%s\n' $(abspath $(1) $(RATE_SWITCH_BENCH)); } > $(3)/files.f && \
   $(call sim_sdf_run,$(3)/files.f,rate_switch_tb,$(NETLIST_SIM_SEED),$(3)/sim.log $(4) +sdf=$(abspath $(2))); \
   status=$$?; \
-  grep '^\(PASS\|FAIL\|SDF\|steady\|shortest\|beats\|checks\)[: ]\|^  [a-z]' $(3)/sim.log; \
+  grep '^\(PASS\|FAIL\|SDF\|steady\|pulse\|shortest\|beats\|checks\)[: ]\|^  [a-z]' $(3)/sim.log; \
   checked_from=$$(sed -n 's/^checks from \([0-9]*\) ps$$/\1/p' $(3)/sim.log); \
   $(call sim_timing_failures,$(3)/sim.log) > $(3)/timing_checks.txt; \
   late_checks=$$(awk -v from="$${checked_from:-0}" '$$1 >= from' $(3)/timing_checks.txt | wc -l); \
@@ -202,7 +202,7 @@ sdf_sim = mkdir -p $(3) && \
   if $(call sim_sdf_unapplied,$(3)/sim.log); then status=1; fi
 
 sdf_runs = for lead in $(PCLK32_LEADS); do \
-    $(call sdf_sim,$(1),$(2),$(3)/lead$$lead,+pclk32_lead_ps=$$lead); \
+    $(call sdf_sim,$(1),$(2),$(3)/lead$$lead,+pclk32_lead_ps=$$lead $(4)); \
     $(call netlist_count,$(3)/lead$$lead/sim.log); \
   done
 
@@ -229,12 +229,15 @@ rate-switch-sdf: $(NETLIST_SDF_CELL_DIR)/models.f
 
 # The check must fail at SS on the database with the pclk32 branch gate
 # turned into an AND without latch, as at zero delay, with exactly the pulse
-# checks of every switch back to 64 GT/s. It must also fail on timing checks
-# with the final database when the PHYs launch 100 ps after their clock pin
-# rather than after the tree, which moves each beat change into the capture
-# window of the PIPE input registers.
+# checks of every switch back to 64 GT/s. These runs take a 450 ps bar,
+# because the steady clock of the final database already has pulses under
+# 500 ps at SS and would fail every case. The check must also fail on
+# timing checks with the final database when the PHYs launch 100 ps after
+# their clock pin rather than after the tree, which moves each beat change
+# into the capture window of the PIPE input registers.
 RATE_SWITCH_SDF_CASE := tests/cases/netlist/clock_gate_bypass.tcl
 RATE_SWITCH_SDF_MUTANT := $(NETLIST_SIM_DIR)/rate_switch_sdf_test
+RATE_SWITCH_SDF_TEST_BAR := 450
 
 rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
 	@$(call sdf_inputs,rate-switch-sdf-test)
@@ -245,7 +248,7 @@ rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
 	@grep -q '^ *AO21x1_ASAP7_75t_SL \\u_clocking/u_branch32/u_gate/u_cell ' $(RATE_SWITCH_SDF_MUTANT)/netlist.v || { \
 	  echo "the gate was not changed"; echo "rate-switch-sdf-test: 0 passed, 1 failed"; exit 1; }
 	@passed=0; failed=0; \
-	  $(call sdf_runs,$(RATE_SWITCH_SDF_MUTANT)/netlist.v,$(RATE_SWITCH_SDF_MUTANT)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT)); \
+	  $(call sdf_runs,$(RATE_SWITCH_SDF_MUTANT)/netlist.v,$(RATE_SWITCH_SDF_MUTANT)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT),+pulse_bar_ps=$(RATE_SWITCH_SDF_TEST_BAR)); \
 	  cat $(RATE_SWITCH_SDF_MUTANT)/lead*/sim.log | sed -n 's/^FAIL \([^:]*: [a-z]* check\),.*/\1/p' | sort \
 	    > $(RATE_SWITCH_SDF_MUTANT)/found.txt; \
 	  if [ $$failed -gt 0 ] && sort $(RATE_SWITCH_EXPECTED) | diff - $(RATE_SWITCH_SDF_MUTANT)/found.txt; then \
@@ -253,7 +256,7 @@ rate-switch-sdf-test: $(NETLIST_SDF_CELL_DIR)/models.f
 	  else \
 	    echo "$$passed passed and $$failed failed on the changed database"; test_passed=0; test_failed=1; \
 	  fi; \
-	  $(call sdf_sim,$(NETLIST_SIM_INPUT),$(SDF_DIR)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT)/from_pin,+pclk32_lead_ps=0 +launch_from_pin); \
+	  $(call sdf_sim,$(NETLIST_SIM_INPUT),$(SDF_DIR)/$(DESIGN_TOP)_ss.sdf,$(RATE_SWITCH_SDF_MUTANT)/from_pin,+pclk32_lead_ps=0 +launch_from_pin +pulse_bar_ps=$(RATE_SWITCH_SDF_TEST_BAR)); \
 	  if [ $$status -ne 0 ] && [ -s $(RATE_SWITCH_SDF_MUTANT)/from_pin/timing_checks.txt ]; then \
 	    test_passed=$$((test_passed + 1)); \
 	  else \

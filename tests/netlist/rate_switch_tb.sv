@@ -230,20 +230,26 @@ module rate_switch_tb;
   // CORE CLOCK PULSES
   // A wake-up that finds the level unchanged means the clock went there and
   // back within one time step, which counts as a pulse of zero width.
-  // With gate delays the rise and fall of the tree differ, so the steady
-  // 64 GT/s clock already has pulses a little under 500 ps. Each point's
-  // shortest high and low pulse before the first switch is kept, and a
-  // pulse fails under the smaller of 500 ps and that level's steady width.
+  // A pulse fails under 500 ps. With gate delays the rise and fall of the
+  // tree differ, so the steady 64 GT/s clock already has pulses a little
+  // under that bar; its shortest high and low pulse before the first switch
+  // is kept and printed. +pulse_bar_ps sets another bar for the failing case.
+  real     pulse_bar = MIN_PULSE;
   bit      steady = 0;
   real     steady_high [2] = '{default: 1.0e9};
   real     steady_low [2] = '{default: 1.0e9};
   realtime last_edge [2] = '{default: 0};
   logic    last_level [2] = '{default: 1'bx};
 
+  initial begin
+    int bar_ps;
+    if ($value$plusargs("pulse_bar_ps=%d", bar_ps))
+      pulse_bar = bar_ps / 1000.0;
+  end
+
   function automatic void clock_edge(int point, logic level);
     realtime width = $realtime - last_edge[point];
     logic    ended = last_level[point];
-    real     limit;
     if (ended !== 1'bx && (steady || monitoring)) begin
       if ($isunknown(level)) begin
         if (monitoring)
@@ -266,10 +272,7 @@ module rate_switch_tb;
             min_low[point][case_index] = width;
           if (point == ROOT && ended === 1'b0 && width > max_low[case_index])
             max_low[case_index] = width;
-          limit = ended === 1'b1 ? steady_high[point] : steady_low[point];
-          if (limit > MIN_PULSE)
-            limit = MIN_PULSE;
-          if (width < limit - 0.0005)
+          if (width < pulse_bar - 0.0005)
             case_error(PULSE, $sformatf("%0s pulse of %0.0f ps at the %0s", ended ? "high" : "low", width * 1000.0,
               POINT_NAME[point]));
         end
@@ -494,6 +497,7 @@ module rate_switch_tb;
     $display("SDF %0s, PHY launch %0.0f ps after the pin clock", annotated ? sdf_file : "none", launch_delay * 1000.0);
     $display("steady 64 GT/s pulses: high and low %0.0f and %0.0f ps at the root, %0.0f and %0.0f ps at the leaf",
       steady_high[ROOT] * 1000.0, steady_low[ROOT] * 1000.0, steady_high[LEAF] * 1000.0, steady_low[LEAF] * 1000.0);
+    $display("pulse bar %0.0f ps", pulse_bar * 1000.0);
     $display("checks from %0d ps", longint'($realtime * 1000.0));
     monitoring = 1;
     traffic_on = 1;
