@@ -371,7 +371,10 @@ another state when the two restarts left different boundary states.
 
 The compared state is the carry and, for an MRd header or a possible CQ
 write that crosses the flit end, its start DW, its DW in the flit and the
-count of CQ writes ahead of it in its flit (up to four). The two states can
+count of CQ writes ahead of it in its flit (up to four). A possible CQ
+write is an MWr of length 4 whose address, when its whole header lies in the
+flit, is in the CQ window, and it crosses when its DW 7 lies in the next
+flit. The two states can
 differ only after a corrected flit whose correction moved a TLP start,
 changed such a crossing TLP or changed a CQ write ahead of it. The count
 decides whether the crossing CQ write is looked up or passes as
