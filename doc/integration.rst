@@ -107,7 +107,7 @@ is asynchronous to the core and feeds only the two trace stages,
 The table gives the insertion from the clock pin to the registers and macro
 clock pins of each tree, with the specification's driving cell
 (``BUFx4_ASAP7_75t_R``) on the pin and without derates, each rate in its own
-mode and each corner read alone (``make clock-insertion``). The chip balances the PHYs'
+mode and each corner read alone (``make clock-insertion`` on route_09). The chip balances the PHYs'
 and the trace neighbours' clocks against these figures. The port budgets
 count from the mean arrival at the registers, which lies between the two
 columns.
@@ -123,26 +123,26 @@ columns.
      - FF earliest
      - FF latest
    * - ``pclk64`` (core tree)
-     - 230.5
-     - 259.7
-     - 176.8
-     - 199.9
-     - 147.7
-     - 168.8
+     - 241.5
+     - 271.7
+     - 184.6
+     - 210.4
+     - 154.6
+     - 179.1
    * - ``pclk32`` (core tree)
-     - 233.1
-     - 261.6
-     - 178.7
-     - 201.2
-     - 149.3
-     - 169.9
+     - 244.2
+     - 273.7
+     - 186.3
+     - 211.5
+     - 155.8
+     - 179.8
    * - ``trace_clk``
-     - 206.1
-     - 221.4
-     - 160.8
-     - 173.2
-     - 137.0
-     - 148.1
+     - 206.3
+     - 224.3
+     - 160.5
+     - 175.0
+     - 136.2
+     - 149.2
 
 The specification's budget is 350 ps of insertion and 80 ps of skew for
 each tree. The insertion of the register files' clock pins rests on their
@@ -156,9 +156,9 @@ The PIPE ports take 40% of the period outside the block (400 ps at 64 GT/s,
 ports 4 ns, each counted from the mean clock arrival at the block's
 registers. The minimum delay outside every port is 0 from that arrival,
 because the PHYs and the trace neighbours abut the block and no minimum was
-specified. Hold repair therefore put 2,905 of its 4,041 cells, buffers and
+specified. Hold repair therefore put 3,019 of its 4,187 cells, buffers and
 the kit's hold delay cells, in chains behind the input ports (``make
-input-hold``, chain delays at FF):
+input-hold`` on route_09, chain delays at FF):
 
 .. list-table:: Hold cells behind the input ports
    :header-rows: 1
@@ -169,29 +169,34 @@ input-hold``, chain delays at FF):
      - mean chain (ps)
      - longest chain (ps)
    * - ``hrx_data``
-     - 1,306
-     - 95.9
-     - 56.9
-     - 74.3
+     - 1,063
+     - 81.8
+     - 50.4
+     - 66.8
    * - ``drx_data``
-     - 923
-     - 74.0
-     - 51.6
-     - 68.0
+     - 837
+     - 69.1
+     - 49.0
+     - 67.3
+   * - ``drx_sof``
+     - 1
+     - 0.1
+     - 10.7
+     - 10.7
    * - ``trc_in_data``
-     - 650
-     - 60.3
-     - 45.8
-     - 61.3
+     - 1,095
+     - 85.0
+     - 54.4
+     - 61.6
    * - ``scan_in``
-     - 26
-     - 2.1
-     - 48.0
-     - 61.5
+     - 23
+     - 1.9
+     - 40.5
+     - 55.7
 
 If the chip can guarantee a minimum delay outside the PIPE receive ports,
-hold repair needs that much less delay on each of them. A guaranteed 75 ps
-at FF covers the longest chain, so all 2,229 cells (169.9 um2) on
+hold repair needs that much less delay on each of them. A guaranteed 70 ps
+at FF covers the longest chain, so all 1,900 cells (150.9 um2) on
 ``hrx_data`` and ``drx_data`` could go, and a smaller guarantee shortens
 each chain by about its own value. These savings are estimated from the
 chain delays, and no layout was repaired against a larger minimum.
@@ -256,13 +261,13 @@ The PHYs and the exerciser must follow the handshake of the specification
 
 Both PHY clocks must run throughout. While the core clock moves it stays
 low for up to 7.5 ns (64 to 32 GT/s) or 3.0 ns (32 to 64 GT/s), and
-``rate_ack`` follows ``rate_sel`` after 36.7 to 72.1 ns, depending on when
+``rate_ack`` follows ``rate_sel`` after 36.7 to 71.6 ns, depending on when
 the last flit ends. These figures come from the netlist simulations of the
-released database, which switch each way at every beat phase of a running flit and
+layout route_09, which switch each way at every beat phase of a running flit and
 with idle links where one PHY starts a flit in cycle 0, 3 or 7 after the
 change, at two phases of ``pclk32`` against ``pclk64``:
 
-.. list-table:: Rate switch on the final netlist (run signoff_08)
+.. list-table:: Rate switch on the final netlist (layout route_09)
    :header-rows: 1
 
    * - run
@@ -274,19 +279,20 @@ change, at two phases of ``pclk32`` against ``pclk64``:
      - 500 and 500 at the mux output and at a leaf
      - 1,008 each way, each out once and in order
    * - ``make rate-switch-sdf``, SS delays
-     - 30 of 30 pass
-     - 527 and 473 at the mux output, 533 and 467 at a leaf
+     - 0 of 30 pass (pulses under 500 ps)
+     - 526 and 474 at the mux output, 532 and 468 at a leaf
      - 1,008 each way, each out once and in order
    * - ``make rate-switch-sdf``, FF delays
-     - 30 of 30 pass
-     - 514 and 486 at the mux output, 519 and 481 at a leaf
+     - 0 of 30 pass (pulses under 500 ps)
+     - 513 and 487 at the mux output, 519 and 481 at a leaf
      - 1,008 each way, each out once and in order
 
-With gate delays the shortest pulses during the switches equal those of the
-steady 64 GT/s clock. The tree's unequal rise and fall delays already give
-the steady clock low phases of 467 ps (SS) and 481 ps (FF) at a leaf, below
-the specification's 500 ps, and the check holds switch pulses to the steady
-clock's own widths where those are shorter. In the runs with delays the PHYs
+With gate delays the core clock misses the specification's 500 ps. The
+tree's unequal rise and fall delays give the steady 64 GT/s clock low
+phases of 468 ps (SS) and 481 ps (FF) at a leaf, and no switch gives a
+shorter pulse than the steady clock, so every case fails the pulse check
+and no other check. The chip's clock budget must allow for that duty cycle.
+In the runs with delays the PHYs
 launch 100 ps after the core clock reaches the leaf, as the port budgets
 assume, and no timing check of the cell models fails once the benches start
 checking. Launched 100 ps after their own clock pin instead, the beats change
