@@ -4969,6 +4969,98 @@ module tisza_ftj_tb;
     check_counters("doorbell burst");
   endtask
 
+  task automatic test_reset_hold();
+    int held[$];
+    int corrupted[$];
+    int later[$];
+    int held_serial;
+    int corrupt_serial;
+    int later_serial;
+    int first_release;
+    int release_offset;
+    logic [31:0] value;
+    policy[5] = POLICY_DELAY;
+    policy[6] = POLICY_CORRUPT;
+    delay_cycles = 4000;
+    status_value = 15'h5A5;
+    overdue_cycles = 50;
+    configure(1);
+    first_release = core_release_cycle;
+
+    // Long delay in entry 0, then a corruption in entry 1
+    fetch_commands(5, 1, held);
+    fetch_commands(6, 1, corrupted);
+    remove_from_pool({held, corrupted});
+    check_live_entries("before the hold");
+    up_pad_to(0);
+    held_serial = up_cq_write(held[0]);
+    up_send(1);
+    wait_idle(20);
+    up_pad_to(0);
+    corrupt_serial = up_cq_write(corrupted[0]);
+    up_send(1);
+    wait_idle(20);
+    if (!cq_writes[held_serial].held || !cq_writes[held_serial].release_known)
+      fail("the delayed completion was not held");
+    if (!cq_writes[corrupt_serial].corrupted)
+      fail("the corrupt policy left its completion unchanged");
+    ring_read(ADDR_STATUS, value);
+    if (value[23:16] == 0)
+      fail("STATUS shows no live entry with a completion held");
+
+    // Core reset while the completion is held
+    release_offset = cq_writes[held_serial].release_high - first_release;
+    core_reset(30);
+    wait_cycles(20);
+    ring_read(ADDR_STATUS, value);
+    if (value[23:16] != 0 || value[15:8] != 0)
+      fail($sformatf("STATUS shows %0d live and %0d overdue entries after a core reset", value[23:16],
+                     value[15:8]));
+    if (value[2:1] != 0)
+      fail($sformatf("STATUS shows in-step bits %b after a core reset", value[2:1]));
+    expect_register(ADDR_CONTROL, 0, "CONTROL after a core reset");
+    expect_register(ADDR_DELAY_CYCLES, 0, "DELAY_CYCLES after a core reset");
+    expect_register(ADDR_OVERDUE_CYCLES, 0, "OVERDUE_CYCLES after a core reset");
+    expect_register(ADDR_POLICY + 16'(4 * 5), 0, "POLICY[5] after a core reset");
+    expect_register(ADDR_POLICY + 16'(4 * 6), 0, "POLICY[6] after a core reset");
+    check_counters("after a core reset");
+
+    // Set up again, with a short reorder on a third queue
+    policy[5] = POLICY_DELAY;
+    policy[6] = POLICY_CORRUPT;
+    policy[7] = POLICY_REORDER;
+    reorder_cycles = 60;
+    configure(1);
+    fetch_commands(7, 1, later);
+    remove_from_pool(later);
+    up_pad_to(0);
+    later_serial = up_cq_write(later[0]);
+    up_send(1);
+    wait_idle(20);
+    if (!cq_writes[later_serial].held)
+      fail("a reorder after the core reset was not held");
+
+    // Free slots until well past the release time that the lost entry had
+    for (int sent = 0; sent < 40 || cycle - core_release_cycle < release_offset + 2 * hold_depth + 200;
+         sent++) begin
+      up_send(1);
+      wait_idle(8);
+    end
+    up_send(1);
+    wait_idle(ACK_SETTLE + 40);
+    if (cq_writes[held_serial].inserted != 0 || cq_writes[held_serial].delivered != 0)
+      fail($sformatf("a completion held across a core reset was inserted %0d times",
+                     cq_writes[held_serial].inserted));
+    if (cq_writes[later_serial].inserted != 1)
+      fail($sformatf("a completion held after a core reset was inserted %0d times",
+                     cq_writes[later_serial].inserted));
+    ring_read(ADDR_STATUS, value);
+    if (value[15:8] != 0)
+      fail($sformatf("STATUS shows %0d overdue entries after the free slots", value[15:8]));
+    check_counters("reset hold");
+    check_live_entries("reset hold");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, so that a compiled simulation
   // builds every test as a separate function instead of one large one.
@@ -4986,7 +5078,8 @@ module tisza_ftj_tb;
       fail("reference model self-check");
     start();
     if (!(test_name inside {"workload", "resets", "rate", "replay", "replay_corrupt", "errors", "table", "straddle", "hold", "sets", "dlp", "review_desync", "review_dlp", "review_tail", "review_pack", "review_doubt", "review_count", "review_aligned", "review_cross", "replay_slot",
-                            "replay_kept_copy", "cross_gap_two", "corrected_mwr", "setting_write", "fetch_tag_replay", "doorbell_burst"}))
+                            "replay_kept_copy", "cross_gap_two", "corrected_mwr", "setting_write", "fetch_tag_replay", "doorbell_burst",
+                            "reset_hold"}))
     begin
       fail($sformatf("unknown test %s", test_name));
       finish();
@@ -5198,6 +5291,14 @@ module tisza_ftj_tb;
     wait (test_started);
     if (test_name == "doorbell_burst") begin
       test_doorbell_burst();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_hold") begin
+      test_reset_hold();
       finish();
     end
   end

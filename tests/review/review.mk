@@ -15,13 +15,14 @@
 # lies whole in it. fetch_tag_replay replays a host flit with the last
 # completion of an SQ fetch after a good aligned flit has passed it, and host
 # flits with doorbells that newer flits parsed before the replay overwrite.
-# doorbell_burst sends gapless host flits of 6 to 11 doorbells each. A run
-# passes only with exit status 0 and a bench output whose last line is BENCH
-# PASS, with no BENCH FAIL anywhere in it.
+# doorbell_burst sends gapless host flits of 6 to 11 doorbells each.
+# reset_hold gives a core reset while hold entry 0 holds a delayed completion.
+# A run passes only with exit status 0 and a bench output whose last line is
+# BENCH PASS, with no BENCH FAIL anywhere in it.
 REVIEW_DIR ?= build/review
 REVIEW_TESTS := review_desync review_dlp review_tail review_pack review_doubt review_count \
   review_aligned review_cross replay_slot setting_write replay_kept_copy cross_gap_two corrected_mwr \
-  fetch_tag_replay doorbell_burst
+  fetch_tag_replay doorbell_burst reset_hold
 REVIEW_SEED ?= 1
 REVIEW_MODELS := $(wildcard rtl/macros/*.sv) tests/models/clock_cells.sv
 REVIEW_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
