@@ -30,3 +30,6 @@ bench_10,b2e24c5,RTL bench,,,,,,,,rules of the boundary states: the model follow
 bench_11,0753446,RTL bench,,,,,,,,clean replay of a held insertion in slot 4 to 6: replay_slot extended to slots 4 5 6 fails on b2e24c5 (and slot 4 on the RTL of release 1.0) and passes after the read gate of 0753446; make review-cases 9 of 9; sign-off design bench coverage faults pass (17 faults); no mutant check (see bench_11.rst)
 route_08,0753446,GDS,39.4,0.0,9.1,0 (357 edges over the adjusted capacity),0,30557.6,199350,first layout with the fix of the replay insertions; flow of route_06; SLVT 9.53%; utilization 61.88%; own layout checks 14 of 14 and equivalence pass; no whole sign-off run (see route_08.rst)
 signoff_09,b2e24c5,whole run (make signoff --record from a clean clone of b2e24c5; layout route_07),38.1,0.0,8.7,,0,,192503,SIGNOFF PASS: 29 passed; 5 N/A (record written); worst setup 44.9 ps and hold 8.6 ps over every mode and corner; 189.4 mW; IR 2.73%; own checks 27 passed; 3 h 7 min (see signoff_09.rst)
+bench_12,435f23c,RTL bench,,,,,,,,six faults of 27e1359 seen at the ports: fetch_tag_replay doorbell_burst replay_kept_copy setting_write cross_gap_two corrected_mwr fail before the mends and pass after; make review-cases 15 of 15; sign-off design bench and faults (25) pass (see bench_12.rst)
+route_09,435f23c,GDS,42.0,0.0,9.3,0 (144 edges over the adjusted capacity),0,30743.7,200432,first layout of the six mends; flow of route_08; SLVT 10.99%; utilization 62.26%; equivalence passes; rate switch with delays held to 500 ps and listed (474 ps at SS) (see route_09.rst)
+signoff_10,435f23c,whole run (make signoff --release from a clean clone of 2e02ccc; layout route_09) stopped after 3 h 14 min of the command,42.0,0.0,9.3,,,,193764,no verdict: 22 PASS and 3 N/A; routing exceptions constrained clocks sdc goals faults record not judged; worst setup 51.0 ps and hold 9.5 ps; IR 2.73%; own steps 24 passed and rate-switch-sdf listed (see signoff_10.rst)
