@@ -12,74 +12,94 @@ of the analyzer crosses the block on its own clock. The block is flat SystemVeri
 taken to layout in ASAP7 at 1.0 GHz, with ten two-port SRAM macros and three
 modes (64 GT/s, 32 GT/s and scan shift) on one database.
 
-![final layout of route_07 (signoff_09, commit b2e24c5), clock wires shown](runs/final.png)
+![final layout of route_09 (RTL 435f23c), clock wires shown](runs/final.png)
 
-**The whole run signoff_09 signs off commit b2e24c5**, which carries the
-fix of review finding E4. It built the layout route_07 from a clean
-checkout with an empty build folder (`make signoff THREADS=8
-SIGNOFF_ARGS=--record`: the flow to GDS, the whole sign-off command, the
-project's own checks and the hand-off views) and ended with
+**Main carries the mends of six RTL faults (RTL 435f23c) and is not signed
+off.** Each fault was seen at the ports of the RTL of 27e1359, and each mend
+has a bench run that fails before it and passes after, and a planted fault
+that the faults check catches (`runs/bench_12.rst`):
 
-    SIGNOFF PASS tisza_ftj: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+- The snoop parses the replay of a host flit that an aligned flit stepped
+  over (`fetch_tag_replay`). Before, the replay was never parsed, its SQ
+  entries were lost and a fetch-tag entry could stay valid until a core
+  reset, losing every later fetch on its tag index.
+- A copy of a device flit whose good copy already passed out of sequence is
+  never changed, because the host may have kept that copy
+  (`replay_kept_copy`). Before, a held completion could reach the host twice.
+- A hold takes its release from the same value of `DELAY_CYCLES` or
+  `REORDER_CYCLES` as its decision (`setting_write`). Before, a completion
+  decided as a write acted could be held for good.
+- Doorbells queue only in the 32-deep queue-state queue (`doorbell_burst`).
+  Before, they were dropped once about 15 waited.
+- A crossing CQ write is looked up only when its next flit follows at the
+  port, also across a change of the early feed (`cross_gap_two`).
+- Only an MWr that can be a CQ write is kept open at a flit end, so a
+  correction ahead of another MWr no longer restarts the next flit
+  (`corrected_mwr`).
 
-in 3 h 0 min, within 3 h 7 min for the whole `make signoff`
-(`runs/signoff_09.rst`). All three modes sign off on the one routed
-database, and the project's own checks passed on it, 27 of 27 with no
-listed miss: all eight lookups of `review_pack` are made now. The record
-check stands as not applicable because a run with `--record` writes
-`runs/signoff.csv` instead of comparing it. Every figure below comes from
-signoff_09 unless another run is named.
+No ECO or metal change was made: the layout route_09 is built anew by the
+flow (`runs/route_09.rst`), and the tree holds no ECO script. The release
+run signoff_10 (`make signoff THREADS=8 SIGNOFF_ARGS=--release` on commit
+2e02ccc from a clean clone) built the same layout file for file and gave 25
+verdicts of the sign-off command, 22 PASS and 3 N/A, with none failing,
+before it was stopped after 3 h 14 min of the command so that the work could
+land: its timing audits at SS had not ended, so routing, exceptions,
+constrained, clocks, sdc, goals, faults and record were not judged by it
+(`runs/signoff_10.rst`). A later call of the command on the same database
+(`--only routing,clocks`) passed routing, 6 of 6 items; its clocks check
+was still in its timing audits when the work landed. The project's own checks beside it all
+ended: 24 passed and one is the listed miss, the rate switch with the
+layout's delays, which now holds every core clock pulse to the
+specification's 500 ps and fails in all 60 cases on the steady 64 GT/s
+clock's own low phase (474 ps at the rate mux output at SS; see below and
+`signoff/pending`). After 2e02ccc, commit 2a7e6be added the bench run
+`reset_hold` for the surviving mutant 91 (see Open), and the later commits
+change only documents and records.
 
-**Main is one RTL fix ahead of that run.** After signoff_09 the run
-`replay_slot` showed that a clean replay of a flit whose held insertion lies
-in slot 4, 5 or 6 leaves without it, so the held completion never reaches
-the host. The fault is in release 1.0 and in b2e24c5. Commit 0753446 reads
-such an insertion only once its beat has arrived (`runs/bench_11.rst`); the
-bench, coverage and faults checks pass on it, and its layout route_08 meets
-timing in the flow and in the sign-off slack check, and passes every own
-layout check (`runs/route_08.rst`). The whole sign-off command has not run
-on it.
+**The last signed-off state is commit b2e24c5** (signoff_09, `runs/signoff_09.rst`:
+SIGNOFF PASS with 29 checks passed), which carries the lost insertion of a
+clean replay (`runs/bench_11.rst`) and the six faults above. **Release 1.0
+is commit b76dca2** (signoff_08), with the same faults. Neither is
+recommended for use; no release follows 1.0 yet.
 
-**Release 1.0 is commit b76dca2 (tag `v1.0`)**, signed off with the
-release bars by signoff_08 (`runs/signoff_08.rst`) on RTL 4bc2d41, with
-`review_pack` (E4) as its listed miss. It has the replay fault above.
+Figures come from signoff_10 and route_09 (the same database) unless
+another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off of all three modes on one routed database | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable (record written) | signoff_09 |
-| upstream line rate | 100% | 100% | signoff_09 goals, bench `+test=workload` |
-| downstream line rate | 100% | 100% | signoff_09 goals, bench `+test=workload` |
-| completions matched per flit | 4 | 4.00 | signoff_09 goals, bench `+test=workload` |
-| upstream latency | at most 14 cycles | 14 | signoff_09 goals, every run |
-| downstream latency | at most 4 cycles | 3 | signoff_09 goals, every run |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL; 24 of 24 gate-level items | signoff_09 bench and gatesim checks |
-| review cases and settled rules of the early key framing | all pass | 5 of 5 on b2e24c5 (signoff_09); 9 of 9 with the runs of bench_10 and bench_11 on 0753446 | `make review-cases` |
-| clean replay with a held insertion in slot 4 to 6 | the insertion repeated | **fails** on b2e24c5 and release 1.0; passes on 0753446 | `replay_slot`, bench_11 |
-| replayed corruption of a rejected flit (review case S6) | status corrupted again from the entry, with no lookup | pass, and each of its failing copies caught | `make bench-replay-control`, signoff_09 |
-| project faults of the RTL | each caught | 13 of 13; 17 of 17 on 0753446 | signoff_09 and bench_11 faults checks |
-| RTL coverage, lines and branches | 90% | 99.90%, 99.74% | signoff_09 coverage check |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff_09 mutants check |
-| cells | 160,000 planned (at most 240,000 at synthesis) | 160,582 logic cells, 29,595 registers, hold depth 32 | signoff_09 size check |
-| outline | die at most 50,400 um2 | 183.6 x 274.32 um, 50,365.2 um2 | signoff_09 placement check |
-| setup and hold, every mode and corner, extracted | not negative | 63 of 63 items; worst setup 44.9 ps (func64 SS), hold 8.6 ps (FF) | signoff_09 slack check |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items | signoff_09 electrical check |
-| core clock insertion and skew, both rates | 350 ps, 80 ps | 280.8 ps, 37.9 ps at SS | `make clock-check`, signoff_09 |
-| trace clock insertion and skew | 350 ps, 80 ps | 229.0 ps, 17.4 ps at SS | `make clock-check`, signoff_09 |
-| clock tree items of sign-off (latency, skew, port skew, slew) | the limits | 27 of 27; latency 307.8 ps, skew 22.0 ps, port skew 13.9 ps, slew 36.6 ps | signoff_09 clocks check |
-| constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26 (214,076 endpoints), exceptions 3 of 3 (22 exceptions) | signoff_09 |
-| SLVT share | at most 32% | 10.33% of 192,503 instances | `make layout-figures`, signoff_09 |
-| utilization | 52% at the start | 57.35% after the scan swap and taps, 61.85% final | `make layout-figures`, signoff_09 |
-| router markers, opens, shorts, routing rules | none | 0 router violations, 6 of 6 items | signoff_09 routing check |
-| IR drop | at most 3% per rail | worst 2.73% (19.1 mV) | signoff_09 ir check |
-| DRC, LVS | clean | DRC 3 of 3 items, 0 violations; LVS 7 of 7 (metal traced, no device deck) | signoff_09 drc and lvs checks |
-| final netlist equal to synthesis | proof | 6 of 6 items (scan_en = 0) | signoff_09 equiv check |
-| placed netlist equal to the RTL | proof | EQUIVALENT in 41 s (CI trial of b2e24c5), 36 s on route_08 | `make equivalence` |
-| clock domain crossings | every crossing listed and synchronized | 12 of 12 items, 138 crossings | signoff_09 crossings check |
-| workload power | | 189.4 mW (75.1 mW in the register files, an estimate) | signoff_09 power check |
-| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, signoff_09 |
-| rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps; SS and FF delays: 60 of 60, shortest pulses those of the steady clock (526 and 474 ps at the root, 533 and 467 ps at a leaf at SS; 514 and 486, 519 and 481 at FF); 504 beats each way, each out once and in order | `make rate-switch`, `make rate-switch-sdf`, signoff_09 |
-| hand-off views | load alone, agree with the database and the pin order | 12 of 12 load and agree | `make views`, signoff_09 |
-| control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_09 |
+| sign-off of all three modes on one routed database | SIGNOFF PASS | **not reached on main**: 22 PASS and 3 N/A, 9 checks not judged when the run was stopped (routing passed in a later call) | signoff_10 |
+| upstream line rate | 100% | 100% | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
+| downstream line rate | 100% | 100% | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
+| completions matched per flit | 4 | 4.00 | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
+| upstream latency | at most 14 cycles | 14 | sign-off bench figures on 435f23c (bench_12), every run |
+| downstream latency | at most 4 cycles | 3 | sign-off bench figures on 435f23c (bench_12), every run |
+| bench runs, RTL and both netlists | all pass | 12 of 12 on the RTL (19 of 19 items); 24 of 24 gate-level items | signoff_10 bench and gatesim checks |
+| review cases and settled rules of the early key framing | all pass | 15 of 15 on 2e02ccc; 16 of 16 with `reset_hold` on 2a7e6be | signoff_10 own steps; `make review-cases` on 2a7e6be |
+| the six faults of bench_12 | each run fails before the mend and passes after | fail on 27e1359, pass on 435f23c | `make review-cases`, bench_12 |
+| project faults of the RTL | each caught | 25 of 25 on 435f23c; 26 of 26 with `reset_skips_entry` | bench_12 and the faults check of 2a7e6be |
+| RTL coverage, lines and branches | 90% | 99.33%, 97.73% | CI trial of 2e02ccc; signoff_10 coverage check passed |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff_10 mutants check |
+| cells | 160,000 planned (at most 240,000 at synthesis) | 162,732 synthesized, 29,606 registers | signoff_10 size check (passed), synthesis |
+| outline | die at most 50,400 um2 | 183.6 x 274.32 um, 50,365.2 um2 | signoff_10 placement check |
+| setup and hold, every mode and corner, extracted | not negative | 63 of 63 items; worst setup 51.0 ps (func64 SS), hold 9.5 ps (FF) | signoff_10 slack check |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items | signoff_10 electrical check |
+| core clock insertion and skew, both rates | 350 ps, 80 ps | 271.7 ps, 30.2 ps at SS | `make clock-check`, signoff_10 |
+| trace clock insertion and skew | 350 ps, 80 ps | 224.3 ps, 18.0 ps at SS | `make clock-check`, signoff_10 |
+| clock tree items of sign-off (latency, skew, port skew, slew) | the limits | not judged on route_09 (the clock check above passes) | signoff_10 and `--only routing,clocks` stopped first |
+| constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26, exceptions 3 of 3 (22 exceptions) on the placed layout; not judged on the routed one | early run of the CI trial of 2e02ccc |
+| SLVT share | at most 32% | 10.99% of 193,764 instances | `make layout-figures`, signoff_10 |
+| utilization | 52% at the start | 57.64% after the scan swap and taps, 62.26% final | `make layout-figures`, signoff_10 |
+| router markers, opens, shorts, routing rules | none | 6 of 6 items | `signoff run --only routing,clocks` on route_09 (routing in 2,015 s) |
+| IR drop | at most 3% per rail | worst 2.73% (19.1 mV, VDD), 2.62% on VSS | signoff_10 ir check |
+| DRC, LVS | clean | DRC 3 of 3 items; LVS 7 of 7 (metal traced, no device deck) | signoff_10 drc and lvs checks |
+| final netlist equal to synthesis | proof | 6 of 6 items (scan_en = 0) | signoff_10 equiv check |
+| placed netlist equal to the RTL | proof | EQUIVALENT in 58 s | CI trial of 2e02ccc, route_09 |
+| clock domain crossings | every crossing listed and synchronized | 12 of 12 items | signoff_10 crossings check |
+| workload power | | 190 mW (register files as their Liberty and the configuration state, an estimate) | signoff_10 power check |
+| scan shift through all 16 chains, final netlist | every bit back | 16 of 16 chains | `make scan-shift`, signoff_10 |
+| rate switch each way on the final netlist, at every beat phase and with idle links | no core clock pulse under 500 ps, every beat exactly once | zero delay: 30 of 30, shortest pulses 500 ps. **Missed with the layout's delays**: 0 of 60, shortest pulses 474 ps low at the mux output and 468 ps at a leaf at SS (487 and 481 ps at FF), the steady clock's own low phases; 504 beats each way in every run, each out once and in order | `make rate-switch`, `make rate-switch-sdf` (listed miss), signoff_10 |
+| hand-off views | load alone, agree with the database and the pin order | 12 of 12 load and agree | `make views`, signoff_10 |
+| control outputs known after each reset (four states) | none unknown | 74 checks at both rates, RTL | `make four-state`, signoff_10 |
 
 ## Building and testing
 
@@ -104,13 +124,14 @@ lanes side by side:
   sign-off run on the placed layout, and the equivalence proof of the placed
   netlist, each with its failing case.
 
-On a clean clone of commit 0386880 (RTL 0753446), `.ci/run` passed 21 of
-21 steps in 10 min 57 s at eight threads (the function lane 656 s with the
-mutant check 29 of 30 and 19 of 20, placement 101 s, early sign-off 350 s,
-equivalence 37 s and its failing case 73 s). On b2e24c5 it passed 20 of 20
-in 11 min 15 s, beside the whole run signoff_09. On commit 5e5012e, before the fix of
-E4, it passed 18 steps with `review-cases` listed, in 10 min 56 s. The CI trial of commit 3702150 took 76 min, nearly all
-of it compiling the testbench as one process (`runs/bench_08.rst`).
+On a clean clone of commit 2e02ccc (RTL 435f23c), `.ci/run` passed 21 of
+21 steps in 18 min 18 s at eight threads, beside the flow and the start of
+signoff_10 (the function lane 1,040 s with the mutant check 29 of 30 and 18
+of 20 and coverage 99.33% of lines and 97.73% of branches, placement 192 s,
+early sign-off 605 s, equivalence 58 s and its failing case 185 s). On 2a7e6be, with
+`reset_hold`, it passed 21 of 21 in 16 min 23 s beside a sign-off call on
+route_09 (review cases 16 of 16, mutants 29 of 30 and 18 of 20).
+Alone on the machine, the CI trial of 0386880 took 10 min 57 s.
 
 `make signoff` builds the layout from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
@@ -140,7 +161,7 @@ runs. `build/` holds every result and is rebuilt from the committed files.
 
 ## RTL freeze
 
-The RTL was frozen at commit 0427b7a. Two changes have followed, each with
+The RTL was frozen at commit 0427b7a. Later changes each have
 its reason in the commit message: commit 4bc2d41 took in the fixes of the
 review findings E1, E2 and E3 of the early key framing, and commit f052dd1,
 after release 1.0, the fix of E4 (`doc/design_review.rst`). Commit b2e24c5
@@ -148,10 +169,12 @@ tied low the early feed input that the fix had left open at the snoop's
 receive unit (finding E4.12): synthesis gave the same netlist, and the
 equivalence proof, which had found no answer, passed in 36 s. Commit
 0753446 took in the fix of the lost insertion of a clean replay
-(`runs/bench_11.rst`), found by the run `replay_slot`. Release 1.0,
-the layouts route_04 and route_05 and the whole runs signoff_06 and
+(`runs/bench_11.rst`), found by the run `replay_slot`. Commit 435f23c took
+in the mends of six faults seen at the ports (`runs/bench_12.rst`). Release
+1.0, the layouts route_04 and route_05 and the whole runs signoff_06 and
 signoff_08 are on 4bc2d41, route_06 is on f052dd1, the whole run signoff_09
-and its layout route_07 are on b2e24c5, and route_08 is on 0753446. Every further RTL
+and its layout route_07 are on b2e24c5, route_08 is on 0753446, and route_09
+and the stopped run signoff_10 are on 435f23c. Every further RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
@@ -170,61 +193,75 @@ written in its commit message.
 
 ## Open
 
-`signoff/pending` lists no miss: signoff_09 passed every check and every
-own step. These stay open or are weaknesses:
+`signoff/pending` lists one miss, the rate switch with the layout's delays
+(`rate-switch-sdf`), below. These stay open or are weaknesses:
 
-- Main's RTL (0753446, the fix of the replay insertions) has had no whole
-  sign-off run and no release; signoff_09 signs off b2e24c5, one RTL commit
-  before it. Its layout route_08 has had the flow, the own layout checks, the
-  equivalence proof and the sign-off timing and electrical checks (worst
-  setup 49.7 ps, hold 9.0 ps), and the mutant check has run on it only in
-  CI.
-  No release follows release 1.0 yet.
+- Main (RTL 435f23c) has no SIGNOFF PASS and no release. The release run
+  signoff_10 was stopped with routing, exceptions, constrained, clocks, sdc,
+  goals, faults and record not judged (its timing audits at SS had run 2 h
+  19 min each without ending); every check it did judge passed, and routing
+  passed in a later call on the same database. The next
+  whole run needs the machine to itself and more than 3 h 14 min of the
+  command.
+- The requirements' 500 ps pulse bar holds for the rate switch only at zero
+  delay. With the layout's delays the steady 64 GT/s clock itself has low
+  phases of 474 ps at the mux output and 468 ps at a leaf at SS (487 and 481
+  ps at FF), because the clock tree's rise and fall delays differ, so every
+  case of `make rate-switch-sdf` fails its pulse check (no other check of
+  those runs fails, and no switch gives a shorter pulse than the steady
+  clock). The step is listed in `signoff/pending`.
+- Mutant 91 (control) survived signoff_10's mutant check: it starts the
+  reset loop of the hold entries' state at 1, so entry 0 keeps its state
+  across a core reset. The run `reset_hold` (2a7e6be) holds a completion in
+  entry 0 at a core reset and checks that nothing of it survives, and the
+  fault `reset_skips_entry` plants the mutant. With the simulator's four
+  states that fault is caught at power-up, where entry 0 is never cleared,
+  before the run reaches its reset; started from zeros, as the mutant check
+  runs, the run catches it at its reset checks (by hand, not in make).
+  `reset_hold` is in `make review-cases`, not in the twelve runs of the
+  design description, so the mutant check does not run it.
+- Mutants 25 and 98 survive (signoff_06 to signoff_10). Mutant 25 holds the
+  read enable of the queue state register file at 1. The jam engine takes
+  the read data only in the cycle after an enabled read, and in that cycle
+  the word is the same with the mutant, because a read and a write of one
+  word at one edge give the old word either way (`runs/bench_06.rst`). Only
+  power differs, which the mutant check does not judge. Mutant 98 holds the
+  fetch queue's bank take limit at 1. No beat completes more than four SQ
+  fetch headers, so the limit never binds (`runs/bench_07.rst`).
+- The snoop keeps one stepped-over run. A second aligned flit that steps
+  over more before the first run is filled replaces it, and a last
+  completion among the first run's replays then leaves its fetch-tag entry
+  valid until a core reset. Under selective replay a flit of the run that
+  passed good as out of sequence is never sent again, so the run waits at
+  it and later bad flits of the run are not parsed, with the same leak.
+  When a fetch's last completion is parsed before a fill flit with its
+  earlier ones, those SQ entries are not inserted (the specification says
+  so). No run covers these cases; they were found by reasoning.
+- The kept span of the upstream parse is a bound, not a set: it can cover an
+  FSN that never passed good, whose in-order copy then passes unchanged.
+- The protocol model of the hold scheme (`model/hold_protocol.m`, `make
+  model`, outside CI) still follows the former sequence rule, without the
+  kept span or fill flits.
 - After a corrected flit and a gap of one or two cycles the early parse
   takes the late feed, on which the packing of `review_pack` still loses two
   lookups, as the specification states. The late feed can last through any
   run of gapless flits, which the specification does not bound, and the
   bench's model expects every lookup there, so no run puts a tight packing
   on it (findings E4.7 and E4.8 in `doc/design_review.rst`).
-- A whole sign-off run holds about 28 GB in the command's own process once
-  the routing and LVS checks have read the layout, and the command starts
-  the three timing audits at SS side by side only while its memory estimate
-  fits. On this 47 GB machine that needed a 32 GB swap area and the
-  command's idle memory paged out (`scripts/pageout.py`), in signoff_06,
-  signoff_08 and signoff_09. `make signoff` does not page.
-- Mutants 25 and 98 survive (signoff_06, signoff_08, signoff_09). Mutant 25 holds the
-  read enable of the queue state register file at 1. The jam engine takes
-  the read data only in the cycle after an enabled read, and in that cycle
-  the word is the same with the mutant, because a read and a write of one
-  word at one edge give the old word either way. The twelve listed runs,
-  `review_tail`, `replay_corrupt` and the four-state check passed on a copy
-  with the enable tied high, with our register file model and with one that
-  returns unknown data when the read is not enabled, and a probe that read
-  queue state words soon after six core resets and swept a read across
-  doorbell writes to the same word at 260 offsets read the same 274 words
-  from both copies (`runs/bench_06.rst`). Only power differs, which the
-  mutant check does not judge. The command sets such a mutant aside only for
-  macros with the pin names of fakeram, OpenRAM or IHP, and the kit's
-  register files have other pin names. Mutant 98 holds the fetch queue's
-  bank take limit at 1. No beat completes more than four SQ fetch headers,
-  so the limit never binds: the run `table` carries beats with parts of five
-  reads, four recorded, and 98 still survives it (`runs/bench_07.rst`).
-- The static drop meets 3% by 0.27 points (signoff_09), with the supply fed at a
-  staggered array of 16 um pads (`doc/integration.rst`). A sparser feed at
-  the chip level would break it.
-- Hold repair puts 2,905 of its 4,041 cells behind the input ports (`make
-  input-hold`, signoff_08), because their minimum delay outside is 0 from
-  the mean clock arrival. The SLVT share rose from 6.89% (route_04) to 9.06%
-  with the hold delay cells, because repair on global routes swapped more
-  cells to SLVT (`runs/hold_01.rst`).
+- A whole sign-off run holds about 28 GB in the command's own process. On
+  this 47 GB machine it needs a 32 GB swap area, and the command's idle
+  memory was paged out by hand (`scripts/pageout.py`) in signoff_06 to
+  signoff_10. `make signoff` does not page.
+- The static drop meets 3% by 0.27 points (signoff_10), with the supply fed
+  at a staggered array of 16 um pads (`doc/integration.rst`). A sparser feed
+  at the chip level would break it.
+- Hold repair puts 3,019 of its 4,187 cells behind the input ports (`make
+  input-hold` on route_09), because their minimum delay outside is 0 from
+  the mean clock arrival.
 - The clock check times each clock in the `func64` constraints, where case
   analysis holds the `pclk32` branch gate off, so its `pclk32` line repeats
   the `pclk64` tree. `make clock-insertion` reads `pclk32` in `func32`
-  (261.6 ps, 28.5 ps at SS); the check itself is unchanged.
-- With gate delays the steady 64 GT/s core clock has low phases of 467 ps
-  (SS) and 481 ps (FF) at a leaf (signoff_08 and signoff_09), from the tree's unequal rise and fall, so
-  the specification's 500 ps holds only at zero delay. The check with delays
-  holds switch pulses to the steady clock's own widths.
+  (273.7 ps at SS on route_09); the check itself is unchanged.
 - The limits name an optional `core_clk` that matches no clock (the SDC makes
   no generated clock). `rate_sel` matches the PIPE entry (`rate_*`) while the
   specification calls it asynchronous: its budget is taken against `pclk64`
@@ -233,28 +270,11 @@ own step. These stay open or are weaknesses:
   with the layout's SDF at SS and FF. Scan capture and changes of
   `scan_mode` are not simulated. Timing and power through the register files
   rest on their typical-only Liberty and are estimates.
-- The bench models the flits that the early parse started from another state
-  (`runs/bench_05.rst`) and, since bench_10, three settled rules of their
-  boundary state. Their lookups are timed as the main parse issues
-  them, and so is beat 0 of the gapless flit after them, one a cycle against
-  the 8 + b deadline, and such a flit must take no held completion. Outside
-  these flits it expects every one of the first four lookups to be made and
-  does not time them. Its run `dlp` catches a block that takes the
-  PAYLOAD or ALIGNED flag or any bit of the FSN of a corrected flit in either
-  direction, or its ACK_VALID flag or any bit of ACKN downstream, from the
-  received bytes.
-- Release 1.0 and commit b2e24c5 lose a held completion when a flit whose
-  first insertion lies in slot 4, 5 or 6 is replayed clean: the jam engine
-  read the recorded insertion before its beat had arrived, so the copy left
-  without it. The run `replay_slot` fails on both. Commit 0753446 reads an
-  insertion only once its beat is at the engine's input, and `replay_slot`
-  passes in `make review-cases` (`runs/bench_11.rst`). Its layout route_08
-  passes the flow and every own layout check (`runs/route_08.rst`), but the
-  whole sign-off command has not run on it.
+- `up_jam.sv` uses `do_hold`, `do_corrupt` and `free_entry` ahead of their
+  declarations (synthesis warning SV-003, since release 1.0).
+- The IR drop, views and static-drop figures of `doc/integration.rst` that
+  name signoff_08 were not renewed from route_09.
 - The failing cases of the netlist and the layout (rate switch, scan shift,
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
-  bench-replay-control`, whose run is not in the design description. The
-  faults check judges the project faults of the RTL: thirteen in
-  signoff_09, sixteen since bench_10 and seventeen since bench_11, all
-  caught on 0753446.
+  bench-replay-control`, whose run is not in the design description.
