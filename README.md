@@ -47,7 +47,7 @@ land: its timing audits at SS had not ended, so routing, exceptions,
 constrained, clocks, sdc, goals, faults and record were not judged by it
 (`runs/signoff_10.rst`). A later call of the command on the same database
 (`--only routing,clocks`) passed routing, 6 of 6 items; its clocks check
-was still in its timing audits when the work landed. The project's own checks beside it all
+was still in its timing audits when the work landed. The project's own checks beside signoff_10 all
 ended: 24 passed and one is the listed miss, the rate switch with the
 layout's delays, which now holds every core clock pulse to the
 specification's 500 ps and fails in all 60 cases on the steady 64 GT/s
