@@ -186,21 +186,33 @@ final: $(FLOW_DIR)/6_final.gds
 
 # CLOCK TREE CHECK
 # Insertion and skew of the core tree at both rates and of the trace tree, at
-# SS alone on the extracted wires, against 350 ps and 80 ps. The test must
-# fail on the tree before routing with one leaf made late by three delay
-# cells.
-clock_check_run = LOAD_DB=$(1) FLOW_SLOW_ONLY=1 CLOCK_TREE_BUILT=1 CLOCK_CHECK_STAGE=$(2) \
-  CLOCK_CHECK_SPEF=$(3) CLOCK_CHECK_CASE=$(4) $(call pnr_run,$(FLOW_SCRIPTS)/clock_check.tcl,$(FLOW_DIR)/$(2)_clock_check.log)
+# SS alone on the extracted wires, against 350 ps and 80 ps. Each rate is
+# timed in its own mode, where its branch gate is on: pclk64 and trace_clk in
+# func64, pclk32 in func32. The test must fail on the tree before routing
+# twice: in func64 with one leaf made late by three delay cells, and in func32
+# with the pclk32 branch made late by five delay cells ahead of its gate,
+# while pclk64 stays within budget.
+clock_check_run = LOAD_DB=$(1) FLOW_SLOW_ONLY=1 CLOCK_TREE_BUILT=1 TIMING_MODE=$(5) CLOCK_CHECK_STAGE=$(2)_$(5) \
+  CLOCK_CHECK_SPEF=$(3) CLOCK_CHECK_CASE=$(4) $(call pnr_run,$(FLOW_SCRIPTS)/clock_check.tcl,$(FLOW_DIR)/$(2)_$(5)_clock_check.log)
+CLOCK_REPORT := $(FLOW_DIR)/reports/6_final_clocks.txt
 
 clock-check: $(FLOW_DIR)/6_final.odb
-	@$(call clock_check_run,$(FLOW_DIR)/6_final.odb,6_final,$(FLOW_DIR)/6_final.spef,); status=$$?; \
-	  cat $(FLOW_DIR)/reports/6_final_clocks.txt; exit $$status
+	@$(call clock_check_run,$(FLOW_DIR)/6_final.odb,6_final,$(FLOW_DIR)/6_final.spef,,func64); status64=$$?; \
+	  $(call clock_check_run,$(FLOW_DIR)/6_final.odb,6_final,$(FLOW_DIR)/6_final.spef,,func32); status32=$$?; \
+	  { head -1 $(FLOW_DIR)/reports/6_final_func64_clocks.txt; \
+	    for mode in func64 func32; do grep -v '^clock \|^budget' $(FLOW_DIR)/reports/6_final_$${mode}_clocks.txt; done; \
+	    tail -1 $(FLOW_DIR)/reports/6_final_func64_clocks.txt; } > $(CLOCK_REPORT); \
+	  cat $(CLOCK_REPORT); test $$status64 -eq 0 -a $$status32 -eq 0 -a $$(grep -c ' pass$$' $(CLOCK_REPORT)) -eq 3
 
 clock-check-test: $(FLOW_DIR)/4_cts.odb
-	@if $(call clock_check_run,$(FLOW_DIR)/4_cts.odb,clock_check_test,,tests/cases/clock/skewed_leaf.tcl); then \
-	  cat $(FLOW_DIR)/reports/clock_check_test_clocks.txt; echo "the clock check passed a skewed tree"; exit 1; fi
-	@cat $(FLOW_DIR)/reports/clock_check_test_clocks.txt
-	@grep -q '^pclk64 .* fail$$' $(FLOW_DIR)/reports/clock_check_test_clocks.txt || { echo "the late leaf was not found"; exit 1; }
+	@if $(call clock_check_run,$(FLOW_DIR)/4_cts.odb,clock_check_test,,tests/cases/clock/skewed_leaf.tcl,func64); then \
+	  cat $(FLOW_DIR)/reports/clock_check_test_func64_clocks.txt; echo "the clock check passed a skewed tree"; exit 1; fi
+	@cat $(FLOW_DIR)/reports/clock_check_test_func64_clocks.txt
+	@grep -q '^pclk64 .* fail$$' $(FLOW_DIR)/reports/clock_check_test_func64_clocks.txt || { echo "the late leaf was not found"; exit 1; }
+	@if $(call clock_check_run,$(FLOW_DIR)/4_cts.odb,clock_check_test,,tests/cases/clock/late_branch32.tcl,func32); then \
+	  cat $(FLOW_DIR)/reports/clock_check_test_func32_clocks.txt; echo "the clock check passed a late pclk32 branch"; exit 1; fi
+	@cat $(FLOW_DIR)/reports/clock_check_test_func32_clocks.txt
+	@grep -q '^pclk32 .* fail$$' $(FLOW_DIR)/reports/clock_check_test_func32_clocks.txt || { echo "the late pclk32 branch was not found"; exit 1; }
 
 # CLOCK INSERTION of both trees at SS, TT and FF, for the chip's balancing.
 # Each corner is read alone, on the final database as it stands, with the

@@ -246,25 +246,36 @@ budgets are read again from the tree's mean arrival.
 
 The clock check (``make clock-check``) times each tree alone at SS on the
 extracted layout, without derates, and counts the register and macro clock
-pins behind the tree's root. Run route_03 gave:
+pins behind the tree's root. Each rate of the core tree is timed in its own
+mode, with the other rate's branch gate held off: ``pclk64`` and
+``trace_clk`` in ``func64``, ``pclk32`` in ``func32``. Run route_09 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - tree
      - sinks
+     - earliest (ps)
      - insertion (ps)
      - skew (ps)
      - budget (ps)
-   * - core, ``pclk64`` and ``pclk32``
-     - 27,732
-     - 270.2
-     - 37.7
+   * - core, ``pclk64``
+     - 28,445
+     - 241.5
+     - 271.7
+     - 30.2
+     - 350, 80
+   * - core, ``pclk32``
+     - 28,445
+     - 244.2
+     - 273.7
+     - 29.4
      - 350, 80
    * - trace
      - 1,028
-     - 221.6
-     - 18.8
+     - 206.3
+     - 224.3
+     - 18.0
      - 350, 80
 
 Routing and fill

@@ -14,7 +14,8 @@ if {[info exists ::env(CLOCK_CHECK_CASE)] && $::env(CLOCK_CHECK_CASE) ne ""} {
   estimate_parasitics -placement
 }
 source $flow_scripts/clock_report.tcl
-set failed [clock_report $::env(CLOCK_CHECK_STAGE)]
+# The constraints were read in TIMING_MODE, which the caller sets.
+set failed [clock_report $::env(CLOCK_CHECK_STAGE) $::env(TIMING_MODE)]
 if {$failed > 0} {
   error "$failed clock trees over budget"
 }

@@ -1,9 +1,13 @@
 # Insertion and skew of the core tree at both rates and of the trace tree,
-# at SS without derates, against the specification's budgets. Each rate is
-# timed alone, with only its own clock defined, so that the mux branch of
-# the other rate does not count. Sinks are the register and macro clock
-# pins behind each tree's root, so the select synchronizers on the raw
-# clock pins are left out.
+# at SS without derates, against the specification's budgets. Each clock is
+# timed alone, with only its own clock defined, and only in the mode whose
+# case analysis leaves its branch gate of the core tree on: pclk64 and
+# trace_clk in func64, pclk32 in func32. In the other functional mode a
+# rate's branch gate is held off, and the sinks' arrivals read there for that
+# rate's clock were those of the branch that is on: a pclk32 branch made
+# about 400 ps late passed in func64. Sinks are the register and macro clock pins
+# behind each tree's root, so the select synchronizers on the raw clock pins
+# are left out.
 proc tree_sinks {root} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -23,13 +27,21 @@ proc tree_sinks {root} {
   return $sinks
 }
 
-proc clock_report {stage} {
+proc clock_report {stage mode} {
   global cts_max_insertion cts_max_skew flow_dir
   unset_timing_derate
   set file [open $flow_dir/reports/${stage}_clocks.txt w]
   puts $file [format "%-10s %-6s %6s %9s %9s %7s %s" clock tree sinks min_ps insert_ps skew_ps result]
+  set trees [dict create \
+    func64 {pclk64 1000 pclk64 trace_clk 1000 trace_clk} \
+    func32 {pclk32 2000 pclk64}]
+  if {![dict exists $trees $mode]} {
+    error "The clock check times func64 and func32, not $mode"
+  }
   set failed 0
-  foreach {clock period tree_port} {pclk64 1000 pclk64 pclk32 2000 pclk64 trace_clk 1000 trace_clk} {
+  set timed 0
+  foreach {clock period tree_port} [dict get $trees $mode] {
+    incr timed
     foreach other [all_clocks] {
       delete_clock $other
     }
@@ -61,6 +73,6 @@ proc clock_report {stage} {
   }
   puts $file [format "budget: insertion %.0f ps, skew %.0f ps" [expr {$cts_max_insertion * 1000}] [expr {$cts_max_skew * 1000}]]
   close $file
-  puts "Clock trees: $failed of 3 over budget, see reports/${stage}_clocks.txt"
+  puts "Clock trees in $mode: $failed of $timed over budget, see reports/${stage}_clocks.txt"
   return $failed
 }

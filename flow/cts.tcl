@@ -19,6 +19,9 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+# A first look at the trees in the func64 constraints that this stage reads
+# (pclk64 and trace_clk), with both corners' cells loaded. The clock check
+# times both rates on the final layout.
 source $flow_scripts/clock_report.tcl
-clock_report 4_1_cts
+clock_report 4_1_cts func64
 save_stage 4_1_cts
