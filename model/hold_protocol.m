@@ -1,6 +1,9 @@
 const
-  FSN_MOD: 8;
-  WINDOW: 4;
+  -- Sequence numbers are compared over half their space, as on the link. A
+  -- jammer that waits in the kept span can lag a new flit by four or more,
+  -- which modulo 8 made the new flit look like a replay.
+  FSN_MOD: 16;
+  WINDOW: 8;
   DEVICE_WINDOW: 3;                          -- flits the device may have unacknowledged
   HOLD_DEPTH: 2;
   COMPLETIONS: 2;
@@ -15,9 +18,13 @@ const
   -- NAK kinds the host sends: 0 go-back-N only, 1 selective only, 2 either
   NAK_KINDS: 2;
 
+  -- Changeable flits: 0 every clean in-sequence or resynchronizing flit, 1 only
+  -- those outside the kept span, with resynchronization only from inside it
+  KEPT_SPAN: 1;
+
 type
   fsn_t: 0..FSN_MOD-1;
-  depth_t: 0..WINDOW;
+  depth_t: 0..DEVICE_WINDOW;
   comp_t: 0..COMPLETIONS-1;
   comp_or_none_t: 0..COMPLETIONS;            -- COMPLETIONS means none
   entry_t: 0..HOLD_DEPTH-1;
@@ -58,7 +65,7 @@ var
   -- DEVICE
   dev_ack: fsn_t;                            -- last acknowledged sequence number seen
   dev_count: depth_t;                        -- flits in the replay buffer
-  dev_buffer: array [0..WINDOW-1] of flit_t;
+  dev_buffer: array [0..DEVICE_WINDOW-1] of flit_t;
   dev_resend: depth_t;                       -- next buffer index to send
   dev_single: boolean;                       -- selective replay of the oldest flit pending
   dev_sent: 0..COMPLETIONS;
@@ -68,6 +75,9 @@ var
   jam_next: fsn_t;
   entries: array [entry_t] of entry_rec_t;
   tail_entry: entry_or_none_t;               -- straddle rule 0 only
+  kept_valid: boolean;                       -- good flits passed out of sequence
+  kept_oldest: fsn_t;
+  kept_newest: fsn_t;
 
   -- HOST
   host_expected: fsn_t;
@@ -75,6 +85,9 @@ var
   host_nak: boolean;
   host_ack_due: boolean;
   delivered: array [comp_t] of 0..1;
+  host_kept: boolean;                        -- one good out-of-sequence flit kept
+  host_kept_fsn: fsn_t;
+  host_kept_out: out_flit_t;
 
   -- DOWNSTREAM FLIT IN FLIGHT
   dn_valid: boolean;
@@ -229,13 +242,55 @@ begin
   undefine entries[e].rslot;
 end;
 
+-- KEPT SPAN
+
+function in_kept(f: fsn_t): boolean;
+begin
+  return kept_valid & not_after(kept_oldest, f) & not_after(f, kept_newest);
+end;
+
+procedure extend_kept(f: fsn_t);
+begin
+  if !kept_valid | !not_after(kept_oldest, f) then
+    kept_oldest := f;
+  end;
+  if !kept_valid | !not_after(f, kept_newest) then
+    kept_newest := f;
+  end;
+  kept_valid := true;
+  assert distance(kept_oldest, kept_newest) < WINDOW "kept span wider than the window";
+end;
+
+procedure empty_kept();
+begin
+  kept_valid := false;
+  undefine kept_oldest;
+  undefine kept_newest;
+end;
+
+function newest_passed(): fsn_t;
+begin
+  if kept_valid then
+    return kept_newest;
+  end;
+  return (jam_next + FSN_MOD - 1) % FSN_MOD;
+end;
+
 -- JAMMER UPSTREAM
 
-function newly_changeable(f: fsn_t; fl: flit_t; link: link_t): boolean;
+function parsed(f: fsn_t; fl: flit_t): boolean;
 var d: 0..FSN_MOD-1;
 begin
   d := distance(jam_next, f);
-  return link = CLEAN & (d = 0 | (d < WINDOW & starts_tlp(fl)));
+  if d = 0 then
+    return true;
+  end;
+  return d < WINDOW & starts_tlp(fl) & (KEPT_SPAN = 0 | in_kept(jam_next));
+end;
+
+function newly_changeable(f: fsn_t; fl: flit_t; link: link_t): boolean;
+begin
+  return link = CLEAN & parsed(f, fl) & (KEPT_SPAN = 0 | !in_kept(f));
 end;
 
 procedure jam(f: fsn_t; fl: flit_t; link: link_t; hold: boolean;
@@ -255,9 +310,12 @@ begin
   d := distance(jam_next, f);
 
   -- in sequence, or resynchronized on a gap flit that starts a TLP
-  if d = 0 | (d < WINDOW & starts_tlp(fl)) then
+  if parsed(f, fl) then
     if d != 0 then
       tail_entry := HOLD_DEPTH;
+    end;
+    if kept_valid & not_after(kept_newest, f) then
+      empty_kept();
     end;
     for e2: entry_t do
       assert !(entries[e2].state != EMPTY & entries[e2].has_orig & entries[e2].orig = f)
@@ -326,8 +384,9 @@ begin
     return;
   end;
 
-  -- gap without a TLP start passes unparsed
+  -- gap flit passes unparsed
   if d < WINDOW then
+    extend_kept(f);
     return;
   end;
 
@@ -343,7 +402,31 @@ end;
 
 -- HOST
 
-procedure host_receive(f: fsn_t; out: out_flit_t; bad: boolean);
+procedure host_accept(f: fsn_t; out: out_flit_t);
+begin
+  if host_open_head != COMPLETIONS then
+    assert out[0].kind = TAIL_PART & out[0].comp = host_open_head "TLP head accepted without its tail";
+    assert delivered[host_open_head] = 0 "completion accepted twice";
+    delivered[host_open_head] := 1;
+  else
+    assert out[0].kind != TAIL_PART "TLP tail accepted without its head";
+  end;
+  host_open_head := COMPLETIONS;
+  for s: slot_t do
+    if out[s].kind = FULL then
+      assert delivered[out[s].comp] = 0 "completion accepted twice";
+      delivered[out[s].comp] := 1;
+    end;
+  end;
+  if out[SLOTS-1].kind = HEAD_PART then
+    host_open_head := out[SLOTS-1].comp;
+  end;
+  host_expected := plus(f, 1);
+end;
+
+-- A host with selective NAK may keep a good flit that follows a lost one. It
+-- takes the kept copy once the lost flit arrives and drops every later copy.
+procedure host_receive(f: fsn_t; out: out_flit_t; bad: boolean; keep: boolean);
 var d: 0..FSN_MOD-1;
 begin
   if bad then
@@ -353,27 +436,21 @@ begin
 
   d := distance(host_expected, f);
   if d = 0 then
-    if host_open_head != COMPLETIONS then
-      assert out[0].kind = TAIL_PART & out[0].comp = host_open_head "TLP head accepted without its tail";
-      assert delivered[host_open_head] = 0 "completion accepted twice";
-      delivered[host_open_head] := 1;
-    else
-      assert out[0].kind != TAIL_PART "TLP tail accepted without its head";
+    host_accept(f, out);
+    if host_kept & host_kept_fsn = host_expected then
+      host_accept(host_kept_fsn, host_kept_out);
+      host_kept := false;
+      undefine host_kept_fsn;
+      undefine host_kept_out;
     end;
-    host_open_head := COMPLETIONS;
-    for s: slot_t do
-      if out[s].kind = FULL then
-        assert delivered[out[s].comp] = 0 "completion accepted twice";
-        delivered[out[s].comp] := 1;
-      end;
-    end;
-    if out[SLOTS-1].kind = HEAD_PART then
-      host_open_head := out[SLOTS-1].comp;
-    end;
-    host_expected := plus(f, 1);
     host_ack_due := true;
   elsif d < WINDOW then
     host_nak := true;
+    if keep & !host_kept then
+      host_kept := true;
+      host_kept_fsn := f;
+      host_kept_out := out;
+    end;
   else
     host_ack_due := true;
   end;
@@ -393,12 +470,12 @@ end;
 procedure snoop_acknowledge(a: fsn_t);
 var last: fsn_t;
 begin
-  assert distance(a, jam_next) >= 1 & distance(a, jam_next) <= WINDOW + 1
-    "acknowledge of a flit the jammer has not passed";
+  assert distance(a, newest_passed()) <= WINDOW "acknowledge of a flit the jammer has not passed";
   last := (host_expected + FSN_MOD - 1) % FSN_MOD;
   for e: entry_t do
     if entries[e].state = INSERTED & not_after(entries[e].reins, a) then
       assert not_after(entries[e].reins, last) "entry freed before the host has its insertion";
+      assert delivered[entries[e].comp] = 1 "entry freed but its completion never accepted";
       free_entry(e);
     end;
     if entries[e].state != EMPTY & entries[e].has_orig then
@@ -426,12 +503,12 @@ var k: 0..FSN_MOD-1;
 begin
   k := distance(dev_ack, a);
   assert k <= dev_count "acknowledge of a flit never sent";
-  for i: 0..WINDOW-1 do
+  for i: 0..DEVICE_WINDOW-1 do
     if i + k < dev_count then
       dev_buffer[i] := dev_buffer[i + k];
     end;
   end;
-  for i: 0..WINDOW-1 do
+  for i: 0..DEVICE_WINDOW-1 do
     if i >= dev_count - k then
       undefine dev_buffer[i];
     end;
@@ -459,22 +536,54 @@ begin
   end;
 end;
 
+-- Every number is kept relative to the device's last acknowledge, so that
+-- states which differ only by a shift of all numbers are stored once.
+procedure shift(var x: fsn_t; base: fsn_t);
+begin
+  if !isundefined(x) then
+    x := distance(base, x);
+  end;
+end;
+
+procedure rebase();
+var base: fsn_t;
+begin
+  base := dev_ack;
+  dev_ack := 0;
+  shift(jam_next, base);
+  for e: entry_t do
+    shift(entries[e].orig, base);
+    shift(entries[e].reins, base);
+  end;
+  shift(kept_oldest, base);
+  shift(kept_newest, base);
+  shift(host_expected, base);
+  shift(host_kept_fsn, base);
+end;
+
 -- UPSTREAM TRANSFER
 
-procedure transfer(f: fsn_t; fl: flit_t; link: link_t; host_bad: boolean; hold: boolean;
-                   insert0: entry_or_none_t; insert1: entry_or_none_t);
+procedure transfer(f: fsn_t; fl: flit_t; link: link_t; host_bad: boolean; keep: boolean;
+                   hold: boolean; insert0: entry_or_none_t; insert1: entry_or_none_t);
 var out: out_flit_t;
 var wrong_crc: boolean;
 begin
   jam(f, fl, link, hold, insert0, insert1, out, wrong_crc);
-  host_receive(f, out, link = BAD | wrong_crc | host_bad);
+  host_receive(f, out, link = BAD | wrong_crc | host_bad, keep);
 end;
 
-function choices_valid(f: fsn_t; fl: flit_t; link: link_t; host_bad: boolean; hold: boolean;
-                       insert0: entry_or_none_t; insert1: entry_or_none_t): boolean;
+function choices_valid(f: fsn_t; fl: flit_t; link: link_t; host_bad: boolean; keep: boolean;
+                       hold: boolean; insert0: entry_or_none_t; insert1: entry_or_none_t): boolean;
+var d: 0..FSN_MOD-1;
 begin
   if link = BAD & host_bad then
     return false;
+  end;
+  if keep then
+    d := distance(host_expected, f);
+    if link = BAD | host_bad | host_kept | d = 0 | d >= WINDOW then
+      return false;
+    end;
   end;
   if !newly_changeable(f, fl, link) then
     return !hold & insert0 = HOLD_DEPTH & insert1 = HOLD_DEPTH;
@@ -536,6 +645,12 @@ begin
   return !dev_single & dev_resend = dev_count & dev_count < DEVICE_WINDOW;
 end;
 
+procedure check_new(f: fsn_t);
+begin
+  assert distance(jam_next, f) < WINDOW & distance(host_expected, f) < WINDOW
+    "new flit taken for a replay, the sequence space is too small";
+end;
+
 procedure send_new(fl: flit_t);
 begin
   dev_buffer[dev_count] := fl;
@@ -545,45 +660,47 @@ end;
 
 -- RULES
 
-ruleset link: link_t; host_bad: boolean; hold: boolean;
+ruleset link: link_t; host_bad: boolean; keep: boolean; hold: boolean;
         insert0: entry_or_none_t; insert1: entry_or_none_t do
 
   rule "device sends a new flit"
     can_send_new()
-    & choices_valid(new_fsn(), plain_flit(), link, host_bad, hold, insert0, insert1)
+    & choices_valid(new_fsn(), plain_flit(), link, host_bad, keep, hold, insert0, insert1)
   ==>
   var fl: flit_t;
   var f: fsn_t;
   begin
     f := new_fsn();
+    check_new(f);
     fl := plain_flit();
     send_new(fl);
     dev_tail_due := false;
-    transfer(f, fl, link, host_bad, hold, insert0, insert1);
+    transfer(f, fl, link, host_bad, keep, hold, insert0, insert1);
   end;
 
   ruleset shape: shape_t do
     rule "device sends a new completion flit"
       can_send_new() & !dev_tail_due & dev_sent < COMPLETIONS
       & (shape = WHOLE | (shape = HEAD & dev_sent = 0))
-      & choices_valid(new_fsn(), completion_flit(shape), link, host_bad, hold, insert0, insert1)
+      & choices_valid(new_fsn(), completion_flit(shape), link, host_bad, keep, hold, insert0, insert1)
     ==>
     var fl: flit_t;
     var f: fsn_t;
     begin
       f := new_fsn();
+      check_new(f);
       fl := completion_flit(shape);
       send_new(fl);
       dev_sent := dev_sent + 1;
       dev_tail_due := shape = HEAD;
-      transfer(f, fl, link, host_bad, hold, insert0, insert1);
+      transfer(f, fl, link, host_bad, keep, hold, insert0, insert1);
     end;
   end;
 
   rule "device replays a flit"
     (dev_single | dev_resend < dev_count)
     & choices_valid(plus(dev_ack, replay_index() + 1), dev_buffer[replay_index()],
-                    link, host_bad, hold, insert0, insert1)
+                    link, host_bad, keep, hold, insert0, insert1)
   ==>
   var index: depth_t;
   begin
@@ -593,7 +710,7 @@ ruleset link: link_t; host_bad: boolean; hold: boolean;
     else
       dev_resend := dev_resend + 1;
     end;
-    transfer(plus(dev_ack, index + 1), dev_buffer[index], link, host_bad, hold, insert0, insert1);
+    transfer(plus(dev_ack, index + 1), dev_buffer[index], link, host_bad, keep, hold, insert0, insert1);
   end;
 end;
 
@@ -647,6 +764,7 @@ ruleset device_good: boolean do
   begin
     if device_good then
       device_acknowledge(dn_ack, dn_nak, dn_nak & dn_selective);
+      rebase();
     end;
     dn_valid := false;
     undefine dn_nak;
@@ -661,7 +779,7 @@ end;
 
 startstate "link up"
 begin
-  dev_ack := FSN_MOD - 1;
+  dev_ack := 0;
   dev_count := 0;
   undefine dev_buffer;
   dev_resend := 0;
@@ -669,19 +787,23 @@ begin
   dev_sent := 0;
   dev_tail_due := false;
 
-  jam_next := 0;
+  jam_next := 1;
   for e: entry_t do
     free_entry(e);
   end;
   tail_entry := HOLD_DEPTH;
+  empty_kept();
 
-  host_expected := 0;
+  host_expected := 1;
   host_open_head := COMPLETIONS;
   host_nak := false;
   host_ack_due := false;
   for c: comp_t do
     delivered[c] := 0;
   end;
+  host_kept := false;
+  undefine host_kept_fsn;
+  undefine host_kept_out;
 
   dn_valid := false;
   undefine dn_nak;
