@@ -22,6 +22,9 @@ const
   -- those outside the kept span, with resynchronization only from inside it
   KEPT_SPAN: 1;
 
+  -- The tail of completion 0 may share its flit with a whole completion 1
+  TAIL_AND_WHOLE: true;
+
 type
   fsn_t: 0..FSN_MOD-1;
   depth_t: 0..DEVICE_WINDOW;
@@ -32,8 +35,9 @@ type
   slot_t: 0..SLOTS-1;
 
   -- flit shapes: FREE has two NOP slots, WHOLE a completion in slot 0,
-  -- HEAD the first half of a completion in slot 1, TAIL its second half in slot 0
-  shape_t: enum { FREE, WHOLE, HEAD, TAIL };
+  -- HEAD the first half of a completion in slot 1, TAIL its second half in slot 0,
+  -- TAIL_WHOLE that tail and a whole completion in slot 1
+  shape_t: enum { FREE, WHOLE, HEAD, TAIL, TAIL_WHOLE };
   flit_t: record
     shape: shape_t;
     comp: comp_t;
@@ -133,6 +137,11 @@ begin
   case TAIL:
     out[0].kind := TAIL_PART;
     out[0].comp := fl.comp;
+  case TAIL_WHOLE:
+    out[0].kind := TAIL_PART;
+    out[0].comp := 0;
+    out[1].kind := FULL;
+    out[1].comp := fl.comp;
   else
   end;
   return out;
@@ -143,18 +152,19 @@ begin
   switch fl.shape
   case FREE: return true;
   case HEAD: return s = 0;
+  case TAIL_WHOLE: return false;
   else return s = 1;
   end;
 end;
 
 function starts_tlp(fl: flit_t): boolean;
 begin
-  return fl.shape != TAIL;
+  return fl.shape != TAIL & fl.shape != TAIL_WHOLE;
 end;
 
 function hold_offset(fl: flit_t): slot_t;
 begin
-  if fl.shape = HEAD then
+  if fl.shape = HEAD | fl.shape = TAIL_WHOLE then
     return 1;
   end;
   return 0;
@@ -162,7 +172,7 @@ end;
 
 function holdable(fl: flit_t): boolean;
 begin
-  return fl.shape = WHOLE | (fl.shape = HEAD & STRADDLE_RULE != 1);
+  return fl.shape = WHOLE | fl.shape = TAIL_WHOLE | (fl.shape = HEAD & STRADDLE_RULE != 1);
 end;
 
 -- RECORDS
@@ -680,8 +690,8 @@ ruleset link: link_t; host_bad: boolean; keep: boolean; hold: boolean;
 
   ruleset shape: shape_t do
     rule "device sends a new completion flit"
-      can_send_new() & !dev_tail_due & dev_sent < COMPLETIONS
-      & (shape = WHOLE | (shape = HEAD & dev_sent = 0))
+      can_send_new() & dev_sent < COMPLETIONS & dev_tail_due = (shape = TAIL_WHOLE)
+      & (shape = WHOLE | (shape = HEAD & dev_sent = 0) | (shape = TAIL_WHOLE & TAIL_AND_WHOLE))
       & choices_valid(new_fsn(), completion_flit(shape), link, host_bad, keep, hold, insert0, insert1)
     ==>
     var fl: flit_t;
