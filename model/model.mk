@@ -11,7 +11,8 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # name : source : constant edits : expected result (pass, or a line the checker must print)
 MODEL_RUNS := \
   hold_protocol:hold_protocol:STRADDLE_RULE=1: \
-  hold_protocol_tail_record:hold_protocol:STRADDLE_RULE=2: \
+  hold_protocol_former_rule:hold_protocol:STRADDLE_RULE=1,KEPT_SPAN=0:completion_accepted_twice \
+  hold_protocol_tail_record:hold_protocol:STRADDLE_RULE=2:TLP_tail_accepted_without_its_head \
   hold_protocol_as_specified:hold_protocol:STRADDLE_RULE=0:TLP_tail_accepted_without_its_head \
   tracker_pipeline:tracker_pipeline:: \
   tracker_pipeline_4way:tracker_pipeline:WAYS=4,KEYS=2: \
