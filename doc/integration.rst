@@ -6,9 +6,8 @@ host-side PHY on its west edge and the device-side PHY on its east edge. The
 PHYs abut the block, and the analyzer's trace bus runs straight through it
 from the capture block below to trace memory above. These notes give what
 chip integration must provide and what it can rely on. Every figure names
-the run or make target that gave it, on the routed database of release 1.0
-(layout route_05, rebuilt from commit b76dca2 by the release run signoff_08)
-unless another run is named.
+the run or make target that gave it, on layout route_09 (RTL 435f23c), which
+the sign-off run signoff_11 rebuilt from a clean checkout.
 
 Outline and pins
 ----------------
@@ -74,22 +73,22 @@ nearest M9 strap of its net at five points, 120 feed points a rail.
 ``scripts/power_sources.py`` writes these points from the floorplan, and
 ``make power-sources`` checks that the sign-off configuration holds them.
 
-.. list-table:: Static drop (run signoff_08, limit 3% of 0.7 V = 21 mV)
+.. list-table:: Static drop (run signoff_11, limit 3% of 0.7 V = 21 mV)
    :header-rows: 1
 
    * - rail
      - block's drop
      - left for the chip
    * - VDD
-     - 2.60% (18.2 mV)
-     - 0.40% (2.8 mV)
+     - 2.73% (19.1 mV)
+     - 0.27% (1.9 mV)
    * - VSS
-     - 2.63% (18.4 mV)
-     - 0.37% (2.6 mV)
+     - 2.62% (18.3 mV)
+     - 0.38% (2.7 mV)
 
 Because the drops of the levels add, the chip's grid from the bumps to the
-block's feed points may take at most 0.37% of the supply on either rail,
-about an eighth of the limit. The block's figure holds only if the chip feeds
+block's feed points may take at most 0.27% of the supply on either rail,
+about a tenth of the limit. The block's figure holds only if the chip feeds
 the straps at least as densely as the array above. The drop takes each
 register file as 2 mW, as the specification does, so it is an estimate.
 
@@ -353,7 +352,7 @@ the chip applies its own OCV to it.
 ``make views`` ends with these checks, each seen to fail in ``make
 views-test`` on the case named:
 
-.. list-table:: Checks of the views (run signoff_08)
+.. list-table:: Checks of the views (make views beside run signoff_11, layout route_09)
    :header-rows: 1
 
    * - check
@@ -367,7 +366,7 @@ views-test`` on the case named:
      - the hand-off SDC, which has them
    * - clock-to-output of ``htx_data[0]`` and minimum period fall from SS
        to TT to FF
-     - late fall 381.2, 279.9 and 225.6 ps at 64 GT/s
+     - late fall 392.2, 286.2 and 229.9 ps at 64 GT/s
      - the SS model in place of the FF one
    * - each model's clock-to-output of eight outputs (PIPE, ``rate_ack``,
        trace, ring), early and late, against the final database at the same
