@@ -33,3 +33,4 @@ signoff_09,b2e24c5,whole run (make signoff --record from a clean clone of b2e24c
 bench_12,435f23c,RTL bench,,,,,,,,six faults of 27e1359 seen at the ports: fetch_tag_replay doorbell_burst replay_kept_copy setting_write cross_gap_two corrected_mwr fail before the mends and pass after; make review-cases 15 of 15; sign-off design bench and faults (25) pass (see bench_12.rst)
 route_09,435f23c,GDS,42.0,0.0,9.3,0 (144 edges over the adjusted capacity),0,30743.7,200432,first layout of the six mends; flow of route_08; SLVT 10.99%; utilization 62.26%; equivalence passes; rate switch with delays held to 500 ps and listed (474 ps at SS) (see route_09.rst)
 signoff_10,435f23c,whole run (make signoff --release from a clean clone of 2e02ccc; layout route_09) stopped after 3 h 14 min of the command,42.0,0.0,9.3,,,,193764,no verdict: 22 PASS and 3 N/A; routing exceptions constrained clocks sdc goals faults record not judged; worst setup 51.0 ps and hold 9.5 ps; IR 2.73%; own steps 24 passed and rate-switch-sdf listed (see signoff_10.rst)
+signoff_11,435f23c,whole run (make signoff --release from a clean clone of 38e9786; layout route_09) killed by the kernel for memory after 3 h 35 min of the command,42.0,0.0,9.3,,,,193764,no verdict: 22 PASS and 3 N/A; routing exceptions constrained clocks sdc goals faults record not judged; the CI trial of d22c099 started beside it left no memory; IR 2.73%; own steps 24 passed and rate-switch-sdf listed (see signoff_11.rst)
