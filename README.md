@@ -38,23 +38,26 @@ that the faults check catches (`runs/bench_12.rst`):
   (`corrected_mwr`).
 
 No ECO or metal change was made: the layout route_09 is built anew by the
-flow (`runs/route_09.rst`), and the tree holds no ECO script. The release
-run signoff_10 (`make signoff THREADS=8 SIGNOFF_ARGS=--release` on commit
-2e02ccc from a clean clone) built the same layout file for file and gave 25
-verdicts of the sign-off command, 22 PASS and 3 N/A, with none failing,
-before it was stopped after 3 h 14 min of the command so that the work could
-land: its timing audits at SS had not ended, so routing, exceptions,
-constrained, clocks, sdc, goals, faults and record were not judged by it
-(`runs/signoff_10.rst`). A later call of the command on the same database
-(`--only routing,clocks`) passed routing, 6 of 6 items; its clocks check
-was still in its timing audits when the work landed. The project's own checks beside signoff_10 all
-ended: 24 passed and one is the listed miss, the rate switch with the
-layout's delays, which now holds every core clock pulse to the
-specification's 500 ps and fails in all 60 cases on the steady 64 GT/s
-clock's own low phase (474 ps at the rate mux output at SS; see below and
-`signoff/pending`). After 2e02ccc, commit 2a7e6be added the bench run
-`reset_hold` for the surviving mutant 91 (see Open), and the later commits
-change only documents and records.
+flow (`runs/route_09.rst`), and the tree holds no ECO script. Two release
+runs of the whole sign-off on it gave no verdict. signoff_10 (commit
+2e02ccc) was stopped after 3 h 14 min of the command, and signoff_11 (commit
+38e9786, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean clone)
+was killed by the kernel for memory after 3 h 35 min, when a CI trial was
+started beside its timing audits (`runs/signoff_10.rst`,
+`runs/signoff_11.rst`). Each gave 22 PASS and 3 N/A with no failure, and
+neither judged routing, exceptions, constrained, clocks, sdc, goals, faults
+or record. A separate call passed routing on the same database (6 of 6).
+The project's own checks beside signoff_11 all ended: 24 passed and one is
+the listed miss, the rate switch with the layout's delays, which holds every
+core clock pulse to the specification's 500 ps and fails in all 60 cases on
+the steady 64 GT/s clock's own low phase (474 ps at the rate mux output at
+SS; see below and `signoff/pending`). After 38e9786, commit a6bdc7f times
+each rate of the core tree in its own mode in the clock check (its `pclk32`
+line had repeated the `pclk64` branch), the hold model follows the kept span
+(`doc/models.rst`), and the other commits change documents and records. The
+clock check change touches the clock tree stage's report only: `make final`
+at eight threads on a6bdc7f rebuilt the stages from the clock tree on and
+gave a final database byte for byte equal to route_09's.
 
 **The last signed-off state is commit b2e24c5** (signoff_09, `runs/signoff_09.rst`:
 SIGNOFF PASS with 29 checks passed), which carries the lost insertion of a
@@ -62,12 +65,12 @@ clean replay (`runs/bench_11.rst`) and the six faults above. **Release 1.0
 is commit b76dca2** (signoff_08), with the same faults. Neither is
 recommended for use; no release follows 1.0 yet.
 
-Figures come from signoff_10 and route_09 (the same database) unless
-another run is named.
+Figures come from signoff_11, signoff_10 and route_09 (the same database)
+unless another run is named.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off of all three modes on one routed database | SIGNOFF PASS | **not reached on main**: 22 PASS and 3 N/A, 9 checks not judged when the run was stopped (routing passed in a later call) | signoff_10 |
+| sign-off of all three modes on one routed database | SIGNOFF PASS | **not reached on main**: 22 PASS and 3 N/A, 9 checks not judged when the run was killed (routing passed in a separate call) | signoff_11, signoff_10 |
 | upstream line rate | 100% | 100% | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
 | downstream line rate | 100% | 100% | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
 | completions matched per flit | 4 | 4.00 | sign-off bench figures on 435f23c (bench_12), bench `+test=workload` |
@@ -83,8 +86,8 @@ another run is named.
 | outline | die at most 50,400 um2 | 183.6 x 274.32 um, 50,365.2 um2 | signoff_10 placement check |
 | setup and hold, every mode and corner, extracted | not negative | 63 of 63 items; worst setup 51.0 ps (func64 SS), hold 9.5 ps (FF) | signoff_10 slack check |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | 19 of 19 items | signoff_10 electrical check |
-| core clock insertion and skew, both rates | 350 ps, 80 ps | 271.7 ps, 30.2 ps at SS | `make clock-check`, signoff_10 |
-| trace clock insertion and skew | 350 ps, 80 ps | 224.3 ps, 18.0 ps at SS | `make clock-check`, signoff_10 |
+| core clock insertion and skew, both rates | 350 ps, 80 ps | pclk64 271.7 ps, 30.2 ps; pclk32 273.7 ps, 29.4 ps at SS | `make clock-check` of a6bdc7f on route_09 |
+| trace clock insertion and skew | 350 ps, 80 ps | 224.3 ps, 18.0 ps at SS | `make clock-check` of a6bdc7f on route_09 |
 | clock tree items of sign-off (latency, skew, port skew, slew) | the limits | not judged on route_09 (the clock check above passes) | signoff_10 and `--only routing,clocks` stopped first |
 | constraints, exceptions | every endpoint constrained, every exception reasoned | sdc 36 of 36, constrained 26 of 26, exceptions 3 of 3 (22 exceptions) on the placed layout; not judged on the routed one | early run of the CI trial of 2e02ccc |
 | SLVT share | at most 32% | 10.99% of 193,764 instances | `make layout-figures`, signoff_10 |
@@ -131,7 +134,9 @@ of 20 and coverage 99.33% of lines and 97.73% of branches, placement 192 s,
 early sign-off 605 s, equivalence 58 s and its failing case 185 s). On 2a7e6be, with
 `reset_hold`, it passed 21 of 21 in 16 min 23 s beside a sign-off call on
 route_09 (review cases 16 of 16, mutants 29 of 30 and 18 of 20).
-Alone on the machine, the CI trial of 0386880 took 10 min 57 s.
+On d22c099 (the clock check of a6bdc7f and the hold model) it passed 21 of
+21 in 20 min 43 s beside signoff_11, whose process the kernel then killed
+for memory. Alone on the machine, the CI trial of 0386880 took 10 min 57 s.
 
 `make signoff` builds the layout from a clean checkout to GDS (`make final`:
 synthesis, floorplan, placement, clock trees, repair in every mode and
@@ -174,7 +179,7 @@ in the mends of six faults seen at the ports (`runs/bench_12.rst`). Release
 1.0, the layouts route_04 and route_05 and the whole runs signoff_06 and
 signoff_08 are on 4bc2d41, route_06 is on f052dd1, the whole run signoff_09
 and its layout route_07 are on b2e24c5, route_08 is on 0753446, and route_09
-and the stopped run signoff_10 are on 435f23c. Every further RTL
+and the runs signoff_10 and signoff_11, which gave no verdict, are on 435f23c. Every further RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
@@ -196,13 +201,12 @@ written in its commit message.
 `signoff/pending` lists one miss, the rate switch with the layout's delays
 (`rate-switch-sdf`), below. These stay open or are weaknesses:
 
-- Main (RTL 435f23c) has no SIGNOFF PASS and no release. The release run
-  signoff_10 was stopped with routing, exceptions, constrained, clocks, sdc,
-  goals, faults and record not judged (its timing audits at SS had run 2 h
-  19 min each without ending); every check it did judge passed, and routing
-  passed in a later call on the same database. The next
-  whole run needs the machine to itself and more than 3 h 14 min of the
-  command.
+- Main (RTL 435f23c) has no SIGNOFF PASS and no release. The release runs
+  signoff_10 (stopped) and signoff_11 (killed for memory) left routing,
+  exceptions, constrained, clocks, sdc, goals, faults and record unjudged;
+  every check they did judge passed, and routing passed in a separate call
+  on the same database. The next whole run needs the machine to itself for
+  about 4 h, with nothing started beside its SS timing audits.
 - The requirements' 500 ps pulse bar holds for the rate switch only at zero
   delay. With the layout's delays the steady 64 GT/s clock itself has low
   phases of 474 ps at the mux output and 468 ps at a leaf at SS (487 and 481
@@ -239,9 +243,10 @@ written in its commit message.
   so). No run covers these cases; they were found by reasoning.
 - The kept span of the upstream parse is a bound, not a set: it can cover an
   FSN that never passed good, whose in-order copy then passes unchanged.
-- The protocol model of the hold scheme (`model/hold_protocol.m`, `make
-  model`, outside CI) still follows the former sequence rule, without the
-  kept span or fill flits.
+- The hold model (`doc/models.rst`) tells the kept span from the former
+  rule only with a flit that carries a tail and a whole completion; with
+  plain tail flits the former rule passes it too. Its host keeps at most one
+  flit, and reset is not modelled.
 - After a corrected flit and a gap of one or two cycles the early parse
   takes the late feed, on which the packing of `review_pack` still loses two
   lookups, as the specification states. The late feed can last through any
@@ -251,17 +256,13 @@ written in its commit message.
 - A whole sign-off run holds about 28 GB in the command's own process. On
   this 47 GB machine it needs a 32 GB swap area, and the command's idle
   memory was paged out by hand (`scripts/pageout.py`) in signoff_06 to
-  signoff_10. `make signoff` does not page.
+  signoff_11. `make signoff` does not page.
 - The static drop meets 3% by 0.27 points (signoff_10), with the supply fed
   at a staggered array of 16 um pads (`doc/integration.rst`). A sparser feed
   at the chip level would break it.
 - Hold repair puts 3,019 of its 4,187 cells behind the input ports (`make
   input-hold` on route_09), because their minimum delay outside is 0 from
   the mean clock arrival.
-- The clock check times each clock in the `func64` constraints, where case
-  analysis holds the `pclk32` branch gate off, so its `pclk32` line repeats
-  the `pclk64` tree. `make clock-insertion` reads `pclk32` in `func32`
-  (273.7 ps at SS on route_09); the check itself is unchanged.
 - The limits name an optional `core_clk` that matches no clock (the SDC makes
   no generated clock). `rate_sel` matches the PIPE entry (`rate_*`) while the
   specification calls it asynchronous: its budget is taken against `pclk64`
@@ -272,8 +273,6 @@ written in its commit message.
   rest on their typical-only Liberty and are estimates.
 - `up_jam.sv` uses `do_hold`, `do_corrupt` and `free_entry` ahead of their
   declarations (synthesis warning SV-003, since release 1.0).
-- The IR drop, views and static-drop figures of `doc/integration.rst` that
-  name signoff_08 were not renewed from route_09.
 - The failing cases of the netlist and the layout (rate switch, scan shift,
   clock check, figures, floorplan, feed points, equivalence) need a built
   layout and stay make steps, as do the copies of `make
